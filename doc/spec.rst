@@ -607,7 +607,7 @@ The core datapath units use the signals below among themselves.
      - pulse: one window access on bank ``mem_bank`` when no walk runs
    * - ``mem_rdata``
      - lanes and history, sequencer
-     - each unit's registered read data, valid two cycles after ``mem_go``
+     - each unit's registered read data, valid three cycles after ``mem_go``
 
 7 Floorplan
 ===========

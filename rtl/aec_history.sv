@@ -218,10 +218,12 @@ module aec_history
   // --------------------------------------------------------------------------
 
   // The select is delayed with the read data, so that window accesses may
-  // follow each other in every cycle.
-  logic       window_follow;
-  logic [3:0] window_pending;
-  logic [3:0] window_select;
+  // follow each other in every cycle. The selected word is registered here
+  // once more, as in the lanes, so that both reach the sequencer alike.
+  logic        window_follow;
+  logic [3:0]  window_pending;
+  logic [3:0]  window_select;
+  logic [63:0] window_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,10 +245,14 @@ module aec_history
   end
 
   always_comb begin
-    mem_rdata = '0;
+    window_word = '0;
     for (int j = 0; j < HISTORY_BANKS; j++) begin
-      mem_rdata = mem_rdata | (read_q[j] & {64{window_select[j]}});
+      window_word = window_word | (read_q[j] & {64{window_select[j]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_rdata <= window_word;
   end
 
   // --------------------------------------------------------------------------

@@ -93,6 +93,7 @@ module aec_lane
   logic               clock_enable;
   logic               read_follow;
   logic               window_follow;
+  logic               window_take;
   logic [STAGES:1]    valid_pipe;
 
   assign clock_enable = walk_start
@@ -101,6 +102,7 @@ module aec_lane
                      || clear
                      || read_follow
                      || window_follow
+                     || window_take
                      || st_valid
                      || (|valid_pipe)
                      || lane_res_valid;
@@ -216,19 +218,23 @@ module aec_lane
   // --------------------------------------------------------------------------
 
   // The select is delayed with the read data, so that window accesses may
-  // follow each other in every cycle.
+  // follow each other in every cycle. The selected word is registered here
+  // once more because the sequencer stands two columns away.
   logic [LANE_BANKS-1:0] window_pending;
   logic [LANE_BANKS-1:0] window_select;
+  logic [63:0]           window_word;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_follow    <= 1'b0;
       window_follow  <= 1'b0;
+      window_take    <= 1'b0;
       window_pending <= '0;
       window_select  <= '0;
     end else begin
       read_follow   <= cf_rd;
       window_follow <= mem_go;
+      window_take   <= window_follow;
       if (mem_go) begin
         window_pending <= '0;
         if (window_hit && !mem_write) begin
@@ -242,10 +248,14 @@ module aec_lane
   end
 
   always_comb begin
-    mem_rdata = '0;
+    window_word = '0;
     for (int b = 0; b < LANE_BANKS; b++) begin
-      mem_rdata = mem_rdata | (read_q[b] & {64{window_select[b]}});
+      window_word = window_word | (read_q[b] & {64{window_select[b]}});
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    mem_rdata <= window_word;
   end
 
   // --------------------------------------------------------------------------

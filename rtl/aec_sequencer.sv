@@ -97,6 +97,7 @@ module aec_sequencer
     WINDOW_IDLE,
     WINDOW_GO,
     WINDOW_WAIT,
+    WINDOW_READ,
     WINDOW_TAKE,
     WINDOW_HOLD
   } window_state_t;
@@ -152,12 +153,14 @@ module aec_sequencer
   // --------------------------------------------------------------------------
 
   // A window access that is already pending goes first. The pass may start
-  // once the access has taken its read data, since the memories are free
-  // from then on; the acknowledge may still be held.
+  // once the read data stands in the lanes' and history's window registers,
+  // since the memories are free from then on; the acknowledge may still be
+  // held.
   assign hop_waiting  = hop_start | hop_pending;
   assign window_start = (window_state == WINDOW_IDLE) & win_req & ~win_ack & axi_rst_seen_n
                         & ~clear & (pass_state == PASS_IDLE);
   assign window_free  = ((window_state == WINDOW_IDLE) & ~window_start)
+                        | (window_state == WINDOW_READ)
                         | (window_state == WINDOW_TAKE)
                         | (window_state == WINDOW_HOLD);
   assign pass_go      = hop_waiting & (pass_state == PASS_IDLE) & ~clear & window_free;
@@ -376,7 +379,9 @@ module aec_sequencer
 
         WINDOW_GO: window_state <= WINDOW_WAIT;
 
-        WINDOW_WAIT: window_state <= WINDOW_TAKE;
+        WINDOW_WAIT: window_state <= WINDOW_READ;
+
+        WINDOW_READ: window_state <= WINDOW_TAKE;
 
         WINDOW_TAKE: begin
           win_ack      <= 1'b1;

@@ -413,7 +413,7 @@ module tb;
     mem_wdata = write ? data : 64'(longint'($urandom()));
     if (!write) begin
       window_read_t read;
-      read.due  = cycle + 2;
+      read.due  = cycle + 3;
       read.bank = bank;
       read.word = word;
       read.data = data;
