@@ -69,6 +69,7 @@ model-check:
 
 include tools/tools.mk
 include tools/sim.mk
+include eco/eco.mk
 
 synth: aec-synth
 floorplan: aec-floorplan
