@@ -112,7 +112,10 @@ define_pdn_grid -name rails -voltage_domains CORE
 add_pdn_stripe  -grid rails -layer Metal1 -width 0.44 -followpins
 pdngen
 
-# The flow runs the last pass
+# The flow runs the last pass. Each stack blocks a track on every layer
+# from Metal2 to Metal5, and a full array under a 4 um strap blocked enough
+# of them to overflow global routing at the channel mouths; two columns of
+# cuts a rail carry the current with a wide margin.
 pdngen -reset
 define_pdn_grid -name joins -existing
-add_pdn_connect -grid joins -layers {Metal1 TopMetal1}
+add_pdn_connect -grid joins -layers {Metal1 TopMetal1} -max_columns 2

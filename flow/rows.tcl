@@ -2,12 +2,14 @@
 # rows.tcl : rows cut at the macros, keep-outs, a density cap
 # ============================================================================
 
+source [file join [file dirname [info script]] floorplan.tcl]
+
 # The kit needs no well taps. Rows stop at each macro's outline, and a hard
 # blockage covers the halo on its pin edge, so that the keep-out holds in
-# every placer however it reads instance halos.
-cut_rows -halo_width_x 0 -halo_width_y 0
-
-source [file join [file dirname [info script]] floorplan.tcl]
+# every placer however it reads instance halos. The strips' buried n-layer
+# reaches their short edges, and the kit wants 2.2 um of p-well from it to a
+# cell's n-well, so the row beside each strip end is left out.
+cut_rows -halo_width_x 0 -halo_width_y $::aec_plan::end_gap
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -27,9 +29,10 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block {*}$keep $inst
 }
 
-# Cells that abut a delay line's side break Metal1 spacing to its
-# obstruction, which reaches the outline there: a micron stays free.
-set side_gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+# Cells beside a delay line's side break Metal1 spacing to its obstruction
+# and the 1.8 um p-well between its n-well and theirs, so its sides keep a
+# gap free.
+set side_gap [expr {round($::aec_plan::side_gap * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::aec_plan::line_master} continue
   set box [$inst getBBox]
