@@ -5,7 +5,7 @@ Sanderling-AEC integration notes
 1 Placement in the chip
 =======================
 
-The block is a hard macro of 3,180 um by 2,002 um. The input stream pins lie
+The block is a hard macro of 3,208.6 um by 2,011.2 um. The input stream pins lie
 on the west edge within the spine and abut the microphone decimators; the
 output stream pins lie on the east edge within the spine. The AXI4-Lite pins,
 the clocks and the resets enter on the north edge at the mouth of the center

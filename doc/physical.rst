@@ -5,26 +5,27 @@ Sanderling-AEC physical plan
 1 Outline
 =========
 
-The die is 3,180 um by 2,002 um (6.37 mm2, aspect 1.59) with a 20 um margin
-for the supply ring. The core of 3,140 um by 1,962 um holds two tiers of ten
-upright 512x64 strips (191.34 um by 784.48 um each) along its north and south
-edges and a spine of 393 um between them. A column is a pair of strips
-facing each other across a channel of 245.3 um, 628 um in all.
+The die is 3,208.6 um by 2,011.2 um (6.45 mm2) with a 20 um margin for the
+supply ring. The core of 3,168.6 um by 1,971.2 um (aspect 1.61) holds two
+tiers of ten upright 512x64 strips (191.34 um by 784.48 um each) along its
+north and south edges and a spine of 402.2 um between them. A column is a
+pair of strips facing each other across a channel of 251.04 um, 633.7 um in
+all.
 
-The outline follows from the standard-cell area after the flop swap. The
-free core (core less macros) is 2.95 mm2 of rows. At layout r03 the cells
-after the flop swap took 1.87 mm2, 63.3 % of the rows, against the planned
-62 %. The outline that gives exactly 62 % keeps the columns and tiers and
-widens the channel to 249.9 um and the spine to 400.4 um, for a die of
-3,202.9 um by 2,009.3 um (6.44 mm2, aspect 1.59):
+The outline follows from the standard-cell area after the flop swap and was
+fixed at RTL freeze (commit 5136da9). On the plan's outline (channel 245.3
+um, spine 393.0 um) the frozen RTL placed 1,878,590 um2 of cells, 63.7 % of
+the 2.95 mm2 of rows. The outline that gives 62 % keeps the columns and
+tiers, scales the channel and the spine by one factor and takes the rows
+left out at the strip ends and beside the delay lines into account:
 
 .. code-block:: text
 
-   tclsh flow/floorplan.tcl fit 1877674
-   channel_width 249.890 spine_height 400.360 die 3202.850 x 2009.320
+   tclsh flow/floorplan.tcl fit 1878590
+   channel_width 251.040 spine_height 402.205 die 3208.600 x 2011.165
 
-The outline is fixed at RTL freeze. RTL freeze has not been declared, so the
-plan's outline stands and the fit above is the candidate.
+Placed on that outline (layout r06) the cells take 1,885,954 um2 of
+3,036,103 um2 of rows, 62.1 %.
 
 2 Columns
 =========
@@ -72,7 +73,10 @@ lanes each lane owns two columns. The utilization per column is measured by
 The two 256x32 delay lines stand in the spine across the strip backs at the
 column 0 and 1 boundary and the column 3 and 4 boundary, against the north
 tier, with their pins facing the spine. Every macro has a keep-out on its pin
-edge only, and the rows stop 1 um short of every macro side.
+edge. The rows stop 2.5 um short of each delay line's sides, and the row
+beside each strip's short edges is left out, because the kit wants 1.8 um of
+p-well between n-wells and 2.2 um between the strips' buried n-layer and a
+cell's n-well.
 
 3 Pins
 ======

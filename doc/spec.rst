@@ -612,12 +612,13 @@ The core datapath units use the signals below among themselves.
 7 Floorplan
 ===========
 
-The die is 3,180 um by 2,002 um; the core is 3,140 um by 1,962 um with a 20 um
-margin for the supply ring. The twenty 512x64 strips stand upright (rotated,
-191.3 um wide by 784.5 um tall) in a north tier and a south tier, leaving a
-horizontal spine of 393 um between the tiers. Each tier holds five pairs of
-strips, and the two strips of a pair face each other with their pins across a
-245 um channel. A pair and its channel form a column 628 um wide.
+The die is 3,208.6 um by 2,011.2 um; the core is 3,168.6 um by 1,971.2 um
+with a 20 um margin for the supply ring. The twenty 512x64 strips stand
+upright (rotated, 191.3 um wide by 784.5 um tall) in a north tier and a south
+tier, leaving a horizontal spine of 402.2 um between the tiers. Each tier
+holds five pairs of strips, and the two strips of a pair face each other with
+their pins across a 251.0 um channel. A pair and its channel form a column
+633.7 um wide.
 
 .. list-table:: Columns, west to east
    :header-rows: 1
@@ -627,24 +628,24 @@ strips, and the two strips of a pair face each other with their pins across a
      - strips
      - logic in its channels and spine section
    * - 0
-     - 0 to 628
+     - 0 to 634
      - lane 0 banks
      - lane 0, input interface and analysis bank
    * - 1
-     - 628 to 1,256
+     - 634 to 1,267
      - lane 1 banks
      - lane 1, analysis delay line SRAM in the spine, rest of the analysis bank
    * - 2
-     - 1,256 to 1,884
+     - 1,267 to 1,901
      - history banks
      - history, sequencer, double-talk unit, coefficient write enable,
        suppressor, registers
    * - 3
-     - 1,884 to 2,512
+     - 1,901 to 2,535
      - lane 2 banks
      - lane 2, synthesis delay line SRAM in the spine, part of the synthesis bank
    * - 4
-     - 2,512 to 3,140
+     - 2,535 to 3,169
      - lane 3 banks
      - lane 3, synthesis bank and output interface
 
