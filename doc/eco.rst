@@ -1,0 +1,219 @@
+=====================================
+Sanderling-AEC ECO revision
+=====================================
+
+1 Design
+========
+
+The ECO revision of Sanderling-AEC holds off a band's coefficient write-back
+for one hop after the band's double-talk freeze flag clears. It differs from
+the base revision only in the coefficient write enable ``aec_coef_wen``,
+which gains eight registers and a term in each band enable. The base revision
+ships without the hold-off, and both revisions are delivered.
+
+The ports of ``aec`` and of ``aec_coef_wen`` are the same in both revisions.
+The register map, the schedule, the memories and the arithmetic are those of
+the specification (``doc/spec.rst``).
+
+2 Function
+==========
+
+2.1 Band enable
+---------------
+
+One cycle after ``pass_start``, when the shadowed ``CTRL.ADAPT_EN`` is valid,
+both registers of band ``k`` are loaded:
+
+.. code-block:: text
+
+   adapt[k] <= CTRL.ADAPT_EN and not freeze[k] and not held[k]
+   held[k]  <= freeze[k]
+
+``held[k]`` is the freeze flag that was loaded at the previous pass start. As
+in the base revision, ``adapt[k]`` gates both the step term in every lane and
+the write enable of every coefficient bank that holds band ``k``. A band that
+is not adapting therefore adds no step and keeps its stored taps, and the
+output stays bit-exact against the model. ``held`` is loaded at every pass,
+also while ``CTRL.ADAPT_EN`` is 0.
+
+The table below follows one band whose freeze flag gates the pass of hop
+``n`` and is clear for the passes after it, with ``CTRL.ADAPT_EN`` set.
+
+.. list-table:: Hold-off of one band
+   :header-rows: 1
+
+   * - pass of hop
+     - ``freeze[k]``
+     - ``held[k]``
+     - ``adapt[k]``
+     - taps of band ``k``
+   * - ``n``
+     - 1
+     - any
+     - 0
+     - kept
+   * - ``n+1``
+     - 0
+     - 1
+     - 0
+     - kept (held off)
+   * - ``n+2``
+     - 0
+     - 0
+     - 1
+     - updated
+
+In the base revision the band adapts again in the pass of hop ``n+1``.
+
+2.2 Registers
+-------------
+
+The revision adds the registers below to ``aec_coef_wen`` (instance
+``u_coef_wen``).
+
+.. list-table:: New registers
+   :header-rows: 1
+
+   * - register
+     - width
+     - clock
+     - reset
+     - reset value
+   * - ``held[7:0]``
+     - 8
+     - ``clk``
+     - core reset (``core_rst_n``)
+     - 0
+
+The flops appear in the netlist as ``u_coef_wen.held[0]`` to
+``u_coef_wen.held[7]``. Synthesis of the patched copy (``make aec-synth``
+with ``AEC_RTL`` set to the copy's RTL files, commit ``eb52ce3``) gives
+15,849 registers against 15,841 for the base revision.
+
+2.3 Status and taps
+-------------------
+
+``STATUS.FREEZE`` (bits 15:8) shows the freeze flags as in the base revision.
+The hold-off flags cannot be read at the register interface. When a band's
+``STATUS.FREEZE`` bit is first read as 0 between two passes, the next pass
+still keeps the band's taps, and the pass after it can change them. A core
+reset clears ``held`` with the other band state.
+
+3 Build
+=======
+
+3.1 Sources
+-----------
+
+The base revision's RTL, model, testbench and scripts are the committed
+files, and ``make`` builds the base from them. The ECO revision is the patch
+``eco/holdoff.patch`` (``patch -p1``), made with ``git diff`` against the
+committed files. It changes the three files below.
+
+.. list-table:: Patched files
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl/aec_coef_wen.sv``
+     - ``held`` registers and the hold-off term in ``adapt``
+   * - ``model/aec_model_pkg.sv``
+     - the same hold-off in the band enables of each hop
+   * - ``tb/aec_tb.sv``
+     - the ``doubletalk`` run expects the hold-off and counts held-off band
+       passes
+
+When one of these files changes in the base revision, the patch must be made
+again, because it is applied without offset or fuzz.
+
+3.2 Make targets
+----------------
+
+``eco/eco.mk`` is included from the ``Makefile`` and provides the targets
+below. ``BUILD`` defaults to ``build``, and ``ECO_SRC`` (default
+``$(BUILD)/eco/src``) names the patched copy.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - target
+     - action
+   * - ``eco-src``
+     - copies ``rtl/``, ``model/``, ``tb/`` and ``design.json`` into
+       ``$(ECO_SRC)``, applies the patch and fails on any hunk that does not
+       apply cleanly; writes ``$(ECO_SRC)/design.json`` with its RTL, bench
+       and model paths in the copy (``build/eco/src/rtl/aec.sv`` with the
+       default ``BUILD``)
+   * - ``eco-bench``
+     - builds the patched copy with the simulator as ``bench`` does, at two
+       lanes, and runs every bench run of ``design.json``; fails on any run
+       whose last line is not ``BENCH PASS``
+   * - ``eco-bench-base-fails``
+     - builds the patched testbench and model with the base RTL and runs
+       ``doubletalk``; fails if the run passes, or if it fails without a
+       held-off band changing its taps
+
+4 Verification
+==============
+
+4.1 Double-talk run
+-------------------
+
+The ``doubletalk`` run converges for 28 hops and then releases 20 hops one
+at a time, with a tone in band 3 on microphone 1 from hop 31 to hop 34 and
+``DT_HANG`` at 2. Before each released pass the testbench reads
+``STATUS.FREEZE``. The expected enable of band ``k`` is ``CTRL.ADAPT_EN`` and
+not the flag read before this pass and not the flag read before the previous
+one. For the first released pass the stream is held once more after hop 27
+to read the earlier flags.
+
+Each pass is checked as follows:
+
+* the model's adapt flags equal the expected enables,
+* a held-off band keeps the taps read before the pass,
+* the taps read after the pass equal the model's,
+* a band that does not adapt keeps its taps.
+
+The run counts frozen, held-off and adapted band passes, and fails if it sees
+no held-off band pass. The other runs are unchanged and compare every output
+frame with the patched model, so the hold-off is checked bit-exact wherever
+their near-end speech freezes a band.
+
+4.2 Results
+-----------
+
+The figures below were made at commit ``eb52ce3`` with ``THREADS=4``. Run
+times are the simulator's wall time for the runs alone, without the build,
+on a shared host.
+
+.. list-table:: ECO test results
+   :header-rows: 1
+
+   * - target
+     - result
+     - figures
+   * - ``make eco-src``
+     - patch applied to all three files without offset or fuzz
+     -
+   * - ``make eco-bench``
+     - 10 of 10 runs ``BENCH PASS``
+     - ``doubletalk``: 11 frozen, 4 held-off and 129 adapted band passes,
+       452,568 cycles; all runs 25.1 s
+   * - ``make eco-bench-base-fails``
+     - ``doubletalk`` fails on the base RTL
+     - ``hop 41: held-off band 2 changed its taps``
+   * - ``make bench`` (base revision)
+     - 10 of 10 runs ``BENCH PASS``
+     - ``doubletalk``: 11 frozen and 133 adapted band passes, 452,568
+       cycles; all runs 36.0 s under a heavier host load
+
+The ECO revision counts four adapted band passes fewer than the base, as many
+as it holds off. The extra hold of the stream adds no
+cycle to the ``doubletalk`` run, and the runs stay within the 40 s that
+``design.json`` allows for the whole bench.
+
+5 Layout
+========
+
+The layout change is a script on the routed database of the base revision
+and is described in ``runs/``.
