@@ -192,6 +192,7 @@ aec-place-picture:
 # ----------------------------------------------------------------------------
 
 EQCHECK        ?= eqcheck
+AEC_EQ_FROM_SYNTH ?= yes
 PYTHON         ?= python3
 CHECK_THREADS  ?= 4
 AEC_EQ_DIR     ?= $(AEC_BUILD)/eqcheck
@@ -245,8 +246,8 @@ endef
 aec-eqcheck-inputs:
 	mkdir -p $(AEC_EQ_DIR)/synth $(AEC_EQ_DIR)/in $(AEC_EQ_DIR)/final
 	$(GATESYN) tools/eqcheck_stages.tcl $(AEC_EQ_DIR)/synth $(AEC_RTL) > $(AEC_EQ_DIR)/synth/synth.log 2>&1
-	cmp -s $(AEC_EQ_DIR)/synth/aec.v $(AEC_RESULTS)/1_2_yosys.v || \
-	  { echo "the layout was not built from the netlist of this RTL and synthesis script"; exit 1; }
+	$(if $(AEC_EQ_FROM_SYNTH),cmp -s $(AEC_EQ_DIR)/synth/aec.v $(AEC_RESULTS)/1_2_yosys.v || \
+	  { echo "the layout was not built from the netlist of this RTL and synthesis script"; exit 1; })
 	$(GATESYN) ref --top aec $(addprefix --lib ,$(AEC_SLOW_LIBS)) --remove-port scan_out \
 	  --findings $(AEC_EQ_DIR)/in/ref.findings -o $(AEC_EQ_DIR)/in/ref.v $(AEC_RTL) \
 	  > $(AEC_EQ_DIR)/ref.log 2>&1
@@ -299,3 +300,54 @@ aec-views:
 	  [ -s $(AEC_VIEWS_DIR)/$$view ] || { echo "view $$view was not written"; exit 1; }; \
 	done
 	ls -l $(addprefix $(AEC_VIEWS_DIR)/,$(AEC_VIEW_FILES))
+
+# ----------------------------------------------------------------------------
+# Hold-off ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the base's final layout and saves its result as
+# 6_1_fill of a flow variant of its own; sign-off reads the copy under
+# build/aec_eco/final. Synthesis of the patched RTL gives the netlist that
+# sign-off's equivalence check compares with.
+AEC_ECO_BUILD    ?= build/aec_eco
+AEC_ECO_VARIANT  ?= eco
+AEC_ECO_RESULTS   = $(AEC_FLOW_DIR)/results/ihp-sg13g2/aec/$(AEC_ECO_VARIANT)
+AEC_ECO_REPORTS   = $(AEC_FLOW_DIR)/reports/ihp-sg13g2/aec/$(AEC_ECO_VARIANT)
+
+.PHONY: aec-eco-synth aec-eco-layout aec-eco-eqcheck aec-eco-eqcheck-bad
+aec-eco-synth: eco-src
+	mkdir -p $(AEC_ECO_BUILD)/synth
+	$(GATESYN) tools/synth.tcl $(AEC_ECO_BUILD)/synth $(ECO_RTL) > $(AEC_ECO_BUILD)/synth/synth.log 2>&1
+
+aec-eco-layout:
+	test -f $(AEC_FINAL_DIR)/6_final.odb
+	rm -rf $(AEC_ECO_RESULTS)
+	AEC_BASE_ODB=$(abspath $(AEC_FINAL_DIR))/6_final.odb \
+	AEC_BASE_SDC=$(abspath $(AEC_FINAL_DIR))/6_final.sdc \
+	  $(ORFS) FLOW_VARIANT=$(AEC_ECO_VARIANT) run \
+	    RUN_SCRIPT=$(abspath flow/eco_holdoff.tcl) RUN_LOG_NAME_STEM=6_0_eco_holdoff
+	$(ORFS) FLOW_VARIANT=$(AEC_ECO_VARIANT) do-6_report do-gds
+	cp $(AEC_ECO_RESULTS)/6_1_fill.sdc $(AEC_ECO_RESULTS)/6_final.sdc
+	mkdir -p $(AEC_ECO_BUILD)/final
+	cp $(AEC_ECO_RESULTS)/6_final.def $(AEC_ECO_BUILD)/final/aec.def
+	cp $(AEC_ECO_RESULTS)/6_final.gds $(AEC_ECO_BUILD)/final/aec.gds
+
+# The ECO's routed netlist against the patched RTL
+AEC_ECO_EQ = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+             AEC_RTL="$(ECO_RTL)" AEC_FINAL_DIR=$(AEC_ECO_RESULTS) \
+             AEC_EQ_DIR=$(AEC_ECO_BUILD)/eqcheck AEC_EQ_FROM_SYNTH=
+
+aec-eco-eqcheck: eco-src
+	$(AEC_ECO_EQ) aec-eqcheck
+
+aec-eco-eqcheck-bad: eco-src
+	$(AEC_ECO_EQ) aec-eqcheck-bad
+
+# Scan chains, scan shift and clock figures of the ECO's layout
+.PHONY: aec-eco-checks
+aec-eco-checks:
+	AEC_DEF=$(AEC_ECO_RESULTS)/6_final.def $(LAYPNR) -exit scripts/scan_chains.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) aec-clock-report \
+	  AEC_RESULTS=$(AEC_ECO_RESULTS) AEC_CLOCK_STAGE=6_final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift \
+	  AEC_SCAN_NETLIST=$(AEC_ECO_RESULTS)/6_final.v AEC_SCAN_DIR=$(AEC_ECO_BUILD)/scan_shift
