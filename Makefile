@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks layout-checks ci signoff clean
+.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check layout-checks ci signoff clean
 
 all: lint bench
 
@@ -89,8 +89,16 @@ early: aec-place
 function-checks:
 	signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
+# The drop check's feed points are generated from the routed straps and
+# committed; a layout whose straps moved must come with a new file.
+power-sources-check:
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/power_sources.py $(AEC_BUILD)/final/aec.def $(BUILD)/aec_power.toml
+	cmp -s $(BUILD)/aec_power.toml signoff/aec_power.toml || \
+	  { echo "signoff/aec_power.toml does not match the straps of the built layout"; exit 1; }
+
 # Checks on a layout that aec-layout has built, without building it again
-layout-checks:
+layout-checks: power-sources-check
 	signoff run signoff/aec.toml --early $(AEC_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory aec-floorplan-check aec-floorplan-check-bad
 	$(MAKE) --no-print-directory aec-scan-check aec-scan-check-bad
