@@ -99,6 +99,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(AEC_FLOW)/clock_done.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
+# Sign-off's slow corner takes 12 % more wire capacitance than the flow's
+# nominal rules; at layout r06 a delay line's address pin had 0.585 ns of
+# slew in the flow and 0.609 ns in sign-off, against 0.595 ns allowed.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 15
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

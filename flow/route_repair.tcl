@@ -56,10 +56,27 @@ global_route -start_incremental
 # ends that meet hold alone and repairs only what the setup repair broke.
 # Sign-off's slow corner takes 12 % more wire capacitance than these nominal
 # rules; on the wire-bound window read path that cost 0.67 ns at layout r03,
-# so setup is repaired to a 0.3 ns margin.
+# so setup is repaired to a 0.3 ns margin, and slew and load to 15 %.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.3 \
   -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap
 repair_timing -hold -hold_margin -0.001
+
+# SRAM inputs whose slew comes within 15 % of the macros' slow-corner limit
+# get a buffer of their own. At layout r07 the repair left a delay line's
+# address pin at 0.626 ns, behind a gate with a slow input, against the
+# Liberty's 0.595 ns.
+set macro_slew_limit 0.5952
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[regexp {CLK$} [get_full_name $pin]] || [get_nets -quiet -of_objects $pin] eq ""} continue
+    if {[get_property $pin slew_max] > 0.85 * $macro_slew_limit} {
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -buffer_name macro_input_buffer -net_name macro_input
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Changed cells

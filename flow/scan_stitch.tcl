@@ -160,6 +160,7 @@ proc ::scan_stitch::drive_port {block name net} {
   set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $port_net
+  $buffer setDoNotTouch 1
   set pin [$bterm getBBox]
   set inside [expr {40 * [$block getDbUnitsPerMicron]}]
   $buffer setLocation [$pin xMin] [expr {max([$pin yMin] - $inside, $inside)}]
@@ -208,11 +209,16 @@ dict for {clock chains} $::scan_stitch::clock_chains {
 }
 
 # A buffer at each scan input: the chains are joined after the flow has
-# buffered the ports, so these inputs would meet a flop directly
+# buffered the ports, so these inputs would meet a flop directly. The
+# timing repair after the tree removes buffers that it finds of no use, so
+# the port buffers are kept from it.
 foreach index [lsort -integer [concat {*}[dict values $::scan_stitch::clock_chains]]] {
   set net [::scan_stitch::port_net $block "scan_in\[$index\]"]
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
 }
 
 # Scan enable on every flop, for the repair that follows to buffer
