@@ -114,10 +114,20 @@ layout-checks: power-sources-check
 ci: function-checks aec-layout layout-checks xprop xprop-bad scan-shift scan-shift-bad \
     aec-eqcheck aec-eqcheck-bad
 
+# Both revisions: the base, then the ECO on the base's routed layout. Every
+# step runs even after one fails, and the target fails if any did.
+SIGNOFF_STEPS = "signoff run signoff/aec.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec" \
+                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad" \
+                "$(MAKE) --no-print-directory aec-eqcheck aec-eqcheck-bad aec-views" \
+                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
+                "signoff run signoff/aec_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
+                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-eqcheck aec-eco-eqcheck-bad aec-eco-views"
+
 signoff: aec-layout
-	signoff run signoff/aec.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec
-	$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad
-	$(MAKE) --no-print-directory aec-eqcheck aec-eqcheck-bad aec-views
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/sim
