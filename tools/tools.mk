@@ -351,3 +351,9 @@ aec-eco-checks:
 	  AEC_RESULTS=$(AEC_ECO_RESULTS) AEC_CLOCK_STAGE=6_final
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift \
 	  AEC_SCAN_NETLIST=$(AEC_ECO_RESULTS)/6_final.v AEC_SCAN_DIR=$(AEC_ECO_BUILD)/scan_shift
+
+# Hand-off views of the ECO revision
+.PHONY: aec-eco-views
+aec-eco-views:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) aec-views \
+	  AEC_FINAL_DIR=$(AEC_ECO_RESULTS) AEC_VIEWS_DIR=$(AEC_ECO_BUILD)/views
