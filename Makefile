@@ -112,7 +112,7 @@ layout-checks: power-sources-check
 	fi
 
 ci: function-checks aec-layout layout-checks xprop xprop-bad scan-shift scan-shift-bad \
-    aec-eqcheck aec-eqcheck-bad
+    aec-eqcheck aec-eqcheck-bad aec-eco-synth aec-eco-layout aec-eco-eqcheck
 
 # Both revisions: the base, then the ECO on the base's routed layout. Every
 # step runs even after one fails, and the target fails if any did.

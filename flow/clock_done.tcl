@@ -215,22 +215,24 @@ proc ::clock_done::lead {macro} {
 }
 
 # SRAMs whose lead lies outside the plan get their own clock buffer, which
-# then moves along the tree; a second round corrects for the loads that
-# the first changed, and a buffer that made things worse goes again.
+# then moves along the tree. Each round corrects for the loads that the one
+# before changed, and an SRAM that those loads have pushed outside the plan
+# gets its buffer then (at layout r07 one SRAM that started inside ended 19
+# ps after its read registers). A buffer that made things worse goes again.
 source [file join [file dirname [info script]] floorplan.tcl]
-estimate_parasitics -placement
 set buffers [dict create]
 set before  [dict create]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set clock [$macro findITerm A_CLK]
-  if {[$clock getNet] eq "NULL" || ![llength [::clock_done::read_clocks $macro]]} continue
-  set lead [::clock_done::lead $macro]
-  if {abs($lead - $::clock_done::sram_lead) <= $::clock_done::lead_tolerance} continue
-  dict set before  [$macro getName] [list $lead [$clock getNet]]
-  dict set buffers [$macro getName] [::clock_done::sram_buffer $block $macro]
-}
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || [dict exists $buffers [$macro getName]]} continue
+    set clock [$macro findITerm A_CLK]
+    if {[$clock getNet] eq "NULL" || ![llength [::clock_done::read_clocks $macro]]} continue
+    set lead [::clock_done::lead $macro]
+    if {abs($lead - $::clock_done::sram_lead) <= $::clock_done::lead_tolerance} continue
+    dict set before  [$macro getName] [list $lead [$clock getNet]]
+    dict set buffers [$macro getName] [::clock_done::sram_buffer $block $macro]
+  }
   estimate_parasitics -placement
   set moved [::clock_done::hang_srams $block $buffers]
   utl::info FLW 961 "round $round: [dict size $buffers] SRAM clock buffers, $moved moved along the tree"

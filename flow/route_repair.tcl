@@ -62,6 +62,17 @@ repair_timing -setup -setup_margin 0.3 \
   -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap
 repair_timing -hold -hold_margin -0.001
 
+# Shift mode times the reset pins for hold from each clock's mean arrival,
+# and the functional constraints that the flow reads leave that hold
+# unchecked. A synchronizer's first stage can sit on a leaf later than the
+# mean: at layout r07 the axi_clk one missed hold by 2 ps at the fast
+# corner. A delay cell ahead of each first stage covers it; the pins' 3.2 ns
+# bound in functional mode has about 3 ns to spare.
+foreach name {u_core_reset_sync.stage1$_DFF_P_ u_axi_reset_sync.stage1$_DFF_P_} {
+  insert_buffer -load_pins [get_pins "$name/D"] -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name reset_hold_delay -net_name reset_hold
+}
+
 # SRAM inputs whose slew comes within 15 % of the macros' slow-corner limit
 # get a buffer of their own. At layout r07 the repair left a delay line's
 # address pin at 0.626 ns, behind a gate with a slow input, against the
