@@ -12,9 +12,8 @@ namespace eval ::aec_plan {
   variable channel_width 251.04
   variable spine_height  402.205
   variable pin_halo      6.0
-  variable end_gap       2.5
+  variable end_gap       3.0
   variable side_gap      2.5
-  variable row_height    3.78
   variable manufacturing 0.005
 
   # 512x64 strip upright (LEF 784.48 x 191.34 turned), 256x32 as drawn
@@ -233,11 +232,11 @@ namespace eval ::aec_plan {
     variable line_units
     variable pin_halo
     variable side_gap
-    variable row_height
+    variable end_gap
     set core_width [expr {$columns * (2 * $strip_width + $channel)}]
     set channels   [expr {2 * $columns * $strip_height * ($channel - 2 * $pin_halo)}]
     set spines     [expr {$core_width * $spine}]
-    set ends       [expr {4 * $columns * $strip_width * $row_height}]
+    set ends       [expr {2 * $core_width * $end_gap}]
     set lines      [expr {[dict size $line_units] * ($line_width + 2 * $side_gap) * ($line_height + $pin_halo)}]
     expr {$channels + $spines - $ends - $lines}
   }

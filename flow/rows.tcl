@@ -6,10 +6,8 @@ source [file join [file dirname [info script]] floorplan.tcl]
 
 # The kit needs no well taps. Rows stop at each macro's outline, and a hard
 # blockage covers the halo on its pin edge, so that the keep-out holds in
-# every placer however it reads instance halos. The strips' buried n-layer
-# reaches their short edges, and the kit wants 2.2 um of p-well from it to a
-# cell's n-well, so the row beside each strip end is left out.
-cut_rows -halo_width_x 0 -halo_width_y $::aec_plan::end_gap
+# every placer however it reads instance halos.
+cut_rows -halo_width_x 0 -halo_width_y 0
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -39,6 +37,19 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $side_gap}] [$box yMin] [$box xMin] [$box yMax] $inst
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $side_gap}] [$box yMax] $inst
 }
+
+# The deck reads a strip's n-well as a net of its own, and wants 2.2 um of
+# p-well between it and a cell's n-well. The first spine row above the
+# south tier and the last below the north tier start within 0.3 um of the
+# strips' short edges, so a band along both edges of the spine stays free
+# of cells. A row halo of cut_rows did not serve here: it follows the
+# strips' own axes, which are turned.
+set end_gap [expr {round($::aec_plan::end_gap * [$block getDbUnitsPerMicron])}]
+set core    [$block getCoreArea]
+set spine_y0 [expr {round($::aec_plan::spine_y0 * [$block getDbUnitsPerMicron])}]
+set spine_y1 [expr {round($::aec_plan::spine_y1 * [$block getDbUnitsPerMicron])}]
+odb::dbBlockage_create $block [$core xMin] $spine_y0 [$core xMax] [expr {$spine_y0 + $end_gap}]
+odb::dbBlockage_create $block [$core xMin] [expr {$spine_y1 - $end_gap}] [$core xMax] $spine_y1
 
 # ----------------------------------------------------------------------------
 # Density cap at the mouth of channel 2 south
