@@ -7,6 +7,7 @@ namespace eval ::clock_done {
   variable lead_corner    slow
   variable corners        {slow fast}
   variable lead_tolerance 0.050
+  variable least_lead     0.050
   variable reach          500.0
   variable wire_delay     0.0001
   variable sram_cell      sg13g2_buf_8
@@ -37,6 +38,20 @@ proc ::clock_done::arrival {pin corner} {
 
 proc ::clock_done::mean {values} {
   expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+
+# Distance of a lead from the planned window. A late SRAM costs its read
+# path, an early one only setup on its inputs, which have nanoseconds to
+# spare, so a lead below the window counts four times.
+proc ::clock_done::cost {lead} {
+  variable sram_lead
+  variable lead_tolerance
+  set low  [expr {$sram_lead - $lead_tolerance}]
+  set high [expr {$sram_lead + $lead_tolerance}]
+  if {$lead < $low} {
+    return [expr {4 * ($low - $lead)}]
+  }
+  expr {$lead > $high ? $lead - $high : 0.0}
 }
 
 proc ::clock_done::pin_of {iterm} {
@@ -149,10 +164,9 @@ proc ::clock_done::sram_buffer {block macro} {
 # arrival, with the wire to it and the buffer's own delay, comes closest to
 # the planned lead. A far net gets the buffer beside its driver, so that
 # the long wire hangs on the new buffer and not on the tree.
-proc ::clock_done::hang_srams {block buffers} {
+proc ::clock_done::hang_srams {block buffers reach} {
   variable sram_lead
   variable lead_corner
-  variable reach
   variable wire_delay
   variable max_fanout
   set dbu  [$block getDbUnitsPerMicron]
@@ -177,12 +191,14 @@ proc ::clock_done::hang_srams {block buffers} {
       if {$distance > $reach} continue
       set time [arrival [pin_of $driver] $lead_corner]
       if {$time eq ""} continue
-      set miss [expr {abs($time + $delay + $wire_delay * $distance - $target)}]
+      set arrival [expr {$time + $delay + $wire_delay * $distance}]
+      set miss [expr {[cost [expr {$target + $sram_lead - $arrival}]] + 0.01 * abs($arrival - $target)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net $dx $dy $distance]
       }
     }
-    if {$best eq "" || [lindex $best 0] >= abs($now - $target)} continue
+    set stay [expr {[cost [expr {$target + $sram_lead - $now}]] + 0.01 * abs($now - $target)}]
+    if {$best eq "" || [lindex $best 0] >= $stay} continue
     lassign $best miss net dx dy distance
     $input disconnect
     $input connect $net
@@ -207,18 +223,22 @@ proc ::clock_done::drop_buffer {block buffer net} {
   odb::dbNet_destroy $output
 }
 
-proc ::clock_done::lead {macro} {
+proc ::clock_done::lead {macro {corner ""}} {
   variable lead_corner
+  if {$corner eq ""} {
+    set corner $lead_corner
+  }
   set reads [read_clocks $macro]
-  expr {[mean [lmap pin $reads {arrival $pin $lead_corner}]] \
-          - [arrival [pin_of [$macro findITerm A_CLK]] $lead_corner]}
+  expr {[mean [lmap pin $reads {arrival $pin $corner}]] \
+          - [arrival [pin_of [$macro findITerm A_CLK]] $corner]}
 }
 
 # SRAMs whose lead lies outside the plan get their own clock buffer, which
 # then moves along the tree. Each round corrects for the loads that the one
 # before changed, and an SRAM that those loads have pushed outside the plan
 # gets its buffer then (at layout r07 one SRAM that started inside ended 19
-# ps after its read registers). A buffer that made things worse goes again.
+# ps after its read registers). A buffer that made the lead worse by the
+# cost above goes again.
 source [file join [file dirname [info script]] floorplan.tcl]
 set buffers [dict create]
 set before  [dict create]
@@ -233,8 +253,10 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set before  [$macro getName] [list $lead [$clock getNet]]
     dict set buffers [$macro getName] [::clock_done::sram_buffer $block $macro]
   }
+  # The last round looks three times as far for an early enough net
+  set reach [expr {$round < 3 ? $::clock_done::reach : 3 * $::clock_done::reach}]
   estimate_parasitics -placement
-  set moved [::clock_done::hang_srams $block $buffers]
+  set moved [::clock_done::hang_srams $block $buffers $reach]
   utl::info FLW 961 "round $round: [dict size $buffers] SRAM clock buffers, $moved moved along the tree"
 }
 estimate_parasitics -placement
@@ -242,12 +264,61 @@ set dropped 0
 dict for {name buffer} $buffers {
   lassign [dict get $before $name] lead net
   set macro [$block findInst $name]
-  if {abs([::clock_done::lead $macro] - $::clock_done::sram_lead) >= abs($lead - $::clock_done::sram_lead)} {
+  if {[::clock_done::cost [::clock_done::lead $macro]] > [::clock_done::cost $lead]} {
     ::clock_done::drop_buffer $block $buffer $net
     incr dropped
   }
 }
 utl::info FLW 963 "[expr {[dict size $buffers] - $dropped}] SRAM clock buffers kept, $dropped taken out"
+# An SRAM that still leads its read registers by less than the least lead
+# at either corner moves up the tree, one buffer level at a time: the
+# rounds above judge the slow corner alone, and at layout r09 two SRAMs
+# that they left level with their registers were 6 and 16 ps late at the
+# fast corner.
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![llength [::clock_done::read_clocks $macro]]} continue
+  set clock [$macro findITerm A_CLK]
+  for {set step 0} {$step < 4} {incr step} {
+    estimate_parasitics -placement
+    set least [tcl::mathfunc::min {*}[lmap corner $::clock_done::corners {::clock_done::lead $macro $corner}]]
+    if {$least >= $::clock_done::least_lead} break
+    # The pin that moves: the input of the SRAM's own buffer, or its clock pin
+    set pin $clock
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sram_clock* [[$iterm getInst] getName]]} {
+        set pin [[$iterm getInst] findITerm A]
+      }
+    }
+    set up [$pin getNet]
+    for {set level 0} {$level < 4} {incr level} {
+      set driver ""
+      foreach iterm [$up getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)} [[$driver getMaster] getName]]} {
+        set up ""
+        break
+      }
+      set up [[$driver findITerm A] getNet]
+      if {[::clock_done::fanout $up] < $::clock_done::max_fanout} break
+    }
+    if {$up eq "" || [::clock_done::fanout $up] >= $::clock_done::max_fanout} break
+    $pin disconnect
+    $pin connect $up
+    utl::info FLW 965 [format "%s moved up to %s, least lead was %.3f ns" [$macro getName] [$up getName] $least]
+  }
+}
+
+set leads {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock] && [llength [::clock_done::read_clocks $macro]]} {
+    lappend leads [::clock_done::lead $macro]
+  }
+}
+utl::info FLW 964 [format "SRAM leads at the %s corner from %.3f to %.3f ns" $::clock_done::lead_corner \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # ----------------------------------------------------------------------------
 # axi_clk delay trunk
