@@ -106,6 +106,11 @@ layout-checks: power-sources-check
 	$(MAKE) --no-print-directory aec-clock-report-bad
 	$(PYTHON) scripts/route_gate.py $(AEC_REPAIR_REPORTS)/6_finish.rpt signoff/pending \
 	  $(AEC_REPORTS)/5_route_drc.rpt $(AEC_REPAIR_REPORTS)/6_0_route_repair_drc.rpt
+	if $(PYTHON) flow/scale_spef.py tests/cases/scale_spef_bad.spef 1.12 $(BUILD)/scale_spef_bad.spef \
+	    > $(BUILD)/scale_spef_bad.log 2>&1; then \
+	  echo "the SPEF scaling took a line that is not a capacitance"; exit 1; \
+	fi
+	grep -q 'line 3: not a capacitance' $(BUILD)/scale_spef_bad.log
 	if $(PYTHON) scripts/route_gate.py tests/cases/route_gate_bad/6_finish.rpt /dev/null \
 	    tests/cases/route_gate_bad/5_route_drc.rpt > $(BUILD)/route_gate_bad.log; then \
 	  echo "route gate passed a layout with router violations"; exit 1; \

@@ -29,10 +29,20 @@ set block [ord::get_db_block]
 # Extracted wires
 # ----------------------------------------------------------------------------
 
+# The rules are nominal only; sign-off's slow corner takes their capacitance
+# times 1.12 and its fast corner times 0.88. At layout r11 the repair, on
+# nominal wires, left u_dtd.mac_y[8] at +0.30 ns, where sign-off read +0.019
+# (and the ECO revision -0.0004): a single-drive AOI gate there drives 158 fF
+# with a 2 ns slew. Each corner therefore reads a copy scaled as sign-off
+# scales it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_0_route_repair.spef
-read_spef  $results/6_0_route_repair.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec python3 [file join [file dirname [info script]] scale_spef.py] \
+    $results/6_0_route_repair.spef $factor $results/6_0_route_repair_$corner.spef
+  read_spef -corner $corner $results/6_0_route_repair_$corner.spef
+}
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
