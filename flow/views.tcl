@@ -37,8 +37,16 @@ read_sdc $model_sdc
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The rules are nominal only; like sign-off, the slow corner takes their
+# capacitance times 1.12 and the fast corner times 0.88, and the corner's
+# SPEF and timing model are written from that copy.
+set cap_factor [dict get {slow 1.12 fast 0.88} $corner]
+set nominal [file join $views_dir aec_${corner}_nominal.spef]
 extract_parasitics -ext_model_file $::env(AEC_RCX_RULES)
-write_spef [file join $views_dir aec_$corner.spef]
+write_spef $nominal
+exec python3 [file join [file dirname [info script]] scale_spef.py] \
+  $nominal $cap_factor [file join $views_dir aec_$corner.spef]
+file delete $nominal
 read_spef  [file join $views_dir aec_$corner.spef]
 
 # ----------------------------------------------------------------------------
