@@ -178,6 +178,12 @@ aec-clock-report-bad:
 	fi
 	grep 'mean axi_clk arrival at the crossing registers' $(AEC_FLOW_DIR)/clock_report_bad.check
 
+# Room that the final base layout keeps for the hold-off ECO: density in
+# the region of aec_coef_wen and free sinks on its clock leaves
+.PHONY: aec-eco-room
+aec-eco-room:
+	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb $(LAYPNR) -exit scripts/eco_room.tcl
+
 # Global route usage drawn from the router's guides
 aec-congestion-picture:
 	tclsh flow/congestion_map.tcl $(AEC_RESULTS)/route.guide $(AEC_FLOW_DIR)/congestion.png
