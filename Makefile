@@ -124,6 +124,7 @@ ci: function-checks aec-layout layout-checks xprop xprop-bad scan-shift scan-shi
 SIGNOFF_STEPS = "signoff run signoff/aec.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec" \
                 "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad" \
                 "$(MAKE) --no-print-directory aec-eqcheck aec-eqcheck-bad aec-views" \
+                "$(MAKE) --no-print-directory aec-eco-room" \
                 "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
                 "signoff run signoff/aec_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
                 "$(MAKE) --no-print-directory aec-eco-checks aec-eco-eqcheck aec-eco-eqcheck-bad aec-eco-views"

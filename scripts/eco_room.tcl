@@ -1,0 +1,108 @@
+# ============================================================================
+# eco_room.tcl : room that the base layout keeps for the hold-off ECO
+# ============================================================================
+#
+# The physical plan keeps room in the base layout for the ECO's eight new
+# registers: placement density under 50 % in the region of aec_coef_wen,
+# and leaf clock buffers there with at least two free sinks each under the
+# fanout limit of 8. The region is the bounding box of u_coef_wen's
+# registers grown by AEC_ROOM_MARGIN um (10); density counts every placed
+# cell but fill, decap and tap cells. The leaves are the clock nets of
+# u_coef_wen's registers.
+#
+# Environment: AEC_ODB, the layout to read. Exit 1 on a miss or when the
+# layout has no u_coef_wen register.
+
+set max_density 50.0
+set max_fanout  8
+set min_free    2
+set margin      [expr {[info exists ::env(AEC_ROOM_MARGIN)] ? $::env(AEC_ROOM_MARGIN) : 10}]
+
+read_db $::env(AEC_ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set flops {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string first "u_coef_wen." $name] == 0 && [[$inst getMaster] isSequential]} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] == 0} {
+  puts "ECO ROOM CHECK FAILED: no register of u_coef_wen in the layout"
+  exit 1
+}
+
+# Region and its density
+set xs {}
+set ys {}
+foreach inst $flops {
+  set box [$inst getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+set grow [expr {round($margin * $dbu)}]
+set x0 [expr {[tcl::mathfunc::min {*}$xs] - $grow}]
+set x1 [expr {[tcl::mathfunc::max {*}$xs] + $grow}]
+set y0 [expr {[tcl::mathfunc::min {*}$ys] - $grow}]
+set y1 [expr {[tcl::mathfunc::max {*}$ys] + $grow}]
+
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {fill|decap|tap} [$master getName]]} continue
+  set box [$inst getBBox]
+  set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  if {$dx > 0 && $dy > 0} {
+    set used [expr {$used + double($dx) * $dy}]
+  }
+}
+set density [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]
+
+set misses 0
+puts [format "region of u_coef_wen: %.2f %.2f to %.2f %.2f um (%d registers, margin %s um)" \
+  [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+  [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $flops] $margin]
+if {$density < $max_density} {
+  puts [format "placement density %.1f %%, plan under %.0f %%" $density $max_density]
+} else {
+  puts [format "placement density %.1f %%, plan under %.0f %%  MISS" $density $max_density]
+  incr misses
+}
+
+# Leaves and their free sinks
+set leaves [dict create]
+foreach inst $flops {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    puts "[$inst getName] has no clock  MISS"
+    incr misses
+    continue
+  }
+  dict set leaves [[$clock getNet] getName] [$clock getNet]
+}
+puts "leaf net                       sinks   free"
+foreach name [lsort [dict keys $leaves]] {
+  set net   [dict get $leaves $name]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr sinks
+    }
+  }
+  set free [expr {$max_fanout - $sinks}]
+  set line [format "%-30s %5d  %5d" $name $sinks $free]
+  if {$free < $min_free} {
+    append line "  MISS"
+    incr misses
+  }
+  puts $line
+}
+
+if {$misses > 0} {
+  puts "ECO ROOM CHECK FAILED: $misses misses"
+  exit 1
+}
+puts "ECO ROOM CHECK PASSED"
