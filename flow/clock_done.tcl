@@ -321,6 +321,82 @@ utl::info FLW 964 [format "SRAM leads at the %s corner from %.3f to %.3f ns" $::
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # ----------------------------------------------------------------------------
+# Room on the leaves of aec_coef_wen
+# ----------------------------------------------------------------------------
+
+# The ECO revision hangs eight new registers on the leaves that clock
+# aec_coef_wen's registers, so each of those leaves keeps two sinks free
+# under the fanout limit. A register of another unit on such a leaf moves
+# to the nearest other leaf that has two free sinks itself, the register
+# with the nearest such leaf first. At layout r12 one of the unit's four
+# leaves had seven sinks.
+proc ::clock_done::coef_register {inst} {
+  expr {[string first u_coef_wen. [string map {\\ {}} [$inst getName]]] == 0
+        && [[$inst getMaster] isSequential]}
+}
+
+proc ::clock_done::driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+set room_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![::clock_done::coef_register $inst]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set room_leaves [$net getName] $net
+  }
+}
+set other_leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && ![dict exists $room_leaves [$net getName]]} {
+    lappend other_leaves $net
+  }
+}
+set room_limit [expr {$::clock_done::max_fanout - 2}]
+set room_moved 0
+dict for {name net} $room_leaves {
+  while {[::clock_done::fanout $net] > $room_limit} {
+    set best ""
+    set best_distance 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [::clock_done::coef_register [$iterm getInst]]} continue
+      if {![[[$iterm getInst] getMaster] isSequential]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach other $other_leaves {
+        if {[::clock_done::fanout $other] > $room_limit - 1} continue
+        set centre [::clock_done::driver_centre $other]
+        if {$centre eq ""} continue
+        set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $iterm $other]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 967 "leaf $name keeps [::clock_done::fanout $net] sinks: no register to move"
+      break
+    }
+    lassign $best iterm other
+    $iterm disconnect
+    $iterm connect $other
+    incr room_moved
+    utl::info FLW 966 [format "%s moved from %s to %s, %.1f um away" \
+      [[$iterm getInst] getName] $name [$other getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
+utl::info FLW 968 "leaves of aec_coef_wen: [join [lmap {name net} $room_leaves {format {%s %d} $name [::clock_done::fanout $net]}] {, }] sinks; $room_moved registers moved"
+
+# ----------------------------------------------------------------------------
 # axi_clk delay trunk
 # ----------------------------------------------------------------------------
 
