@@ -156,8 +156,12 @@ proc ::eco::is_last {net} {
 # The net itself if it can take one more load, else the net of the same
 # tree whose driver stands nearest; with last_only, only nets that drive
 # no buffer (the leaves of a clock tree). Loads planned earlier in this
-# script are counted.
-proc ::eco::roomy {net x y {last_only 0}} {
+# script are counted. Where no net of a reset or scan enable tree has room
+# (split names the pin of the register beside which the new one goes), a
+# new buffer takes that pin's place on its net and drives the pin and the
+# new register: the net keeps its load count. At layout r13 the scan
+# enable tree, built at the fanout limit throughout, had no room by band 3.
+proc ::eco::roomy {net x y {last_only 0} {split ""}} {
   variable max_fanout
   variable reserved
   set candidates {}
@@ -176,7 +180,21 @@ proc ::eco::roomy {net x y {last_only 0}} {
       return $other
     }
   }
-  utl::error FLW 982 "no net of the tree of [$net getName] has room for one more load"
+  if {$split eq ""} {
+    utl::error FLW 982 "no net of the tree of [$net getName] has room for one more load"
+  }
+  variable buf_cell
+  set pin    [$split getMTerm]
+  set inst   [$split getInst]
+  set tag    [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]_[$pin getName]
+  set buffer [new_inst $buf_cell eco_holdoff_split_$tag $x $y]
+  set branch [new_net eco_holdoff_split_$tag]
+  hook $buffer A $net
+  hook $buffer X $branch
+  hook $inst [$pin getName] $branch
+  dict incr reserved [$branch getName]
+  utl::info FLW 987 "no room on the tree of [$net getName]: [$buffer getName] drives [$inst getName]/[$pin getName] and the new register"
+  return $branch
 }
 
 proc ::eco::new_inst {master_name name x y} {
@@ -250,8 +268,8 @@ for {set k 0} {$k < $::eco::bands} {incr k} {
   set freeze_net [$freeze_pin getNet]
 
   set clock_net [::eco::roomy [[$adapt findITerm CLK] getNet] $x $y 1]
-  set reset_net [::eco::roomy [[$adapt findITerm RESET_B] getNet] $x $y]
-  set shift_net [::eco::roomy [[$adapt findITerm SCE] getNet] $x $y]
+  set reset_net [::eco::roomy [[$adapt findITerm RESET_B] getNet] $x $y 0 [$adapt findITerm RESET_B]]
+  set shift_net [::eco::roomy [[$adapt findITerm SCE] getNet] $x $y 0 [$adapt findITerm SCE]]
   set chain_net [[$adapt findITerm SCD] getNet]
 
   set held    [::eco::new_inst $::eco::flop_cell "u_coef_wen.held\\\[$k\\\]\$_DFFE_PP0P_" $x $y]
