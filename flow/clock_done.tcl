@@ -345,6 +345,25 @@ proc ::clock_done::driver_centre {net} {
   return ""
 }
 
+# The net that a clock net is buffered from: up through buffers to a port,
+# a clock gate or an inverter. A register moves only between leaves of one
+# such root, or its clock would change.
+proc ::clock_done::root {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 set room_leaves [dict create]
 foreach inst [$block getInsts] {
   if {![::clock_done::coef_register $inst]} continue
@@ -362,6 +381,8 @@ foreach net [$block getNets] {
 set room_limit [expr {$::clock_done::max_fanout - 2}]
 set room_moved 0
 dict for {name net} $room_leaves {
+  set root [::clock_done::root $net]
+  set same_root [lmap other $other_leaves {expr {[::clock_done::root $other] eq $root ? $other : [continue]}}]
   while {[::clock_done::fanout $net] > $room_limit} {
     set best ""
     set best_distance 0
@@ -371,7 +392,7 @@ dict for {name net} $room_leaves {
       set box [[$iterm getInst] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      foreach other $other_leaves {
+      foreach other $same_root {
         if {[::clock_done::fanout $other] > $room_limit - 1} continue
         set centre [::clock_done::driver_centre $other]
         if {$centre eq ""} continue

@@ -59,7 +59,10 @@ odb::dbBlockage_create $block [$core xMin] [expr {$spine_y1 - $end_gap}] [$core 
 # last 100 um of that channel, where the double-talk unit's cells also sit;
 # its vertical tracks overflowed at global route. Fewer cells there leave
 # Metal2 and Metal4 to the wires that pass. A cap over the whole channel
-# only moved the overflow into the spine.
+# only moved the overflow into the spine. The cap holds in global
+# placement; the legalizer takes this blockage as a hard one and empties
+# it (no cell there at layouts r12 to r14), which the routes since were
+# judged with.
 set mouth_depth   100.0
 set mouth_density 40
 lassign [::aec_plan::channel_range 2] x0 x1
@@ -74,6 +77,8 @@ create_blockage -region [list [expr {$x0 + $::aec_plan::pin_halo}] [expr {$::aec
 # The plan keeps placement density under 50 % where aec_coef_wen sits, so
 # that the ECO's eight registers and their gates find room beside it. At
 # layout r12 the unit's region held 57 % after placement and 62.5 % at the
-# end; a cap here leaves room for the tree and the repairs.
+# end; a cap here leaves room for the tree and the repairs. It is made soft
+# after global placement (eco_room_release.tcl), or the legalizer would
+# empty the box.
 create_blockage -region [::aec_plan::eco_room_box] -max_density $::aec_plan::eco_room_density
 
