@@ -187,7 +187,7 @@ proc ::eco::roomy {net x y {last_only 0} {split ""}} {
   set pin    [$split getMTerm]
   set inst   [$split getInst]
   set tag    [string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]_[$pin getName]
-  set buffer [new_inst $buf_cell eco_holdoff_split_$tag $x $y]
+  set buffer [new_inst $buf_cell eco_holdoff_split_buffer_$tag $x $y]
   set branch [new_net eco_holdoff_split_$tag]
   hook $buffer A $net
   hook $buffer X $branch
