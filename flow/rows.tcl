@@ -61,8 +61,8 @@ odb::dbBlockage_create $block [$core xMin] [expr {$spine_y1 - $end_gap}] [$core 
 # Metal2 and Metal4 to the wires that pass. A cap over the whole channel
 # only moved the overflow into the spine. The cap holds in global
 # placement; the legalizer takes this blockage as a hard one and empties
-# it (no cell there at layouts r12 to r14), which the routes since were
-# judged with.
+# it (no cell there at layouts r12 and r14, the two measured), which the
+# routes since were judged with.
 set mouth_depth   100.0
 set mouth_density 40
 lassign [::aec_plan::channel_range 2] x0 x1
