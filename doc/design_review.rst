@@ -160,3 +160,43 @@ specification before the units were written.
      - An instant is tags 0 to 4 in order; after a core reset and after a
        tag error the input discards samples until the next tag 0.
      - bench ``framing``: reset after each tag position
+
+3 Layout results
+================
+
+The physical findings were checked on the layout at RTL freeze. The figures
+come from layout r15 (``make aec-layout`` at commit fd65523) and its
+sign-off run (``runs/r06_r15_freeze.rst``).
+
+.. list-table:: Physical findings at layout r15
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - id
+     - what the run shows
+     - open
+   * - DR-02
+     - Column utilization after the flop swap 61.3 % to 64.3 %
+       (``scripts/check_floorplan.tcl``), 62.4 % in all.
+     - none
+   * - DR-07
+     - Channel 2 north holds 6,713 cells: 1,093 registers of the
+       double-talk unit, 434 of the history, 219 clock buffers, the nine
+       buffers of the ``axi_clk`` delay trunk and only 6 registers of
+       ``aec_regs``.
+       Global routing leaves 12 gcell edges over their adjusted capacity by
+       13 tracks, each with free tracks; one is at the north mouth of
+       channel 2, the others where the south tier meets the spine at
+       channels 2 and 3 (``runs/r15_congestion.png``).
+     - the overflow, listed in ``signoff/pending`` as ``route_overflow``
+   * - DR-08
+     - Mean ``axi_clk`` less mean ``clk`` arrival at the crossing registers
+       +0.009 ns slow and -0.004 ns fast (``scripts/clock_report.tcl``).
+     - none
+   * - DR-09
+     - The outline was fixed at RTL freeze from the placed area after the
+       flop swap (``doc/physical.rst``, section 1).
+     - none
+   * - DR-12
+     - Sign-off's grid and macro checks pass with the Metal5 macro grids.
+     - none

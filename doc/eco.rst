@@ -215,5 +215,71 @@ cycle to the ``doubletalk`` run, and the runs stay within the 40 s that
 5 Layout
 ========
 
-The layout change is a script on the routed database of the base revision
-and is described in ``runs/``.
+5.1 Change on the routed layout
+-------------------------------
+
+The ECO revision is not laid out again. ``flow/eco_holdoff.tcl`` reads the
+base revision's final routed layout and changes it in place, in the flow
+variant ``eco`` (``make aec-eco-layout``):
+
+* For each band ``k`` it finds the gate ahead of ``adapt[k]`` whose input
+  comes from band ``k``'s hang counter, that is ``freeze[k]``.
+* It adds the register ``u_coef_wen.held[k]`` (``sg13g2_sdfrbpq_1``, named
+  as synthesis names it), a 2-to-1 multiplexer that loads ``freeze[k]``
+  when ``load`` is high and else keeps ``held[k]``, and an OR gate of
+  ``freeze[k]`` and ``held[k]`` that takes ``freeze[k]``'s place at the
+  gate's input. The eight multiplexers share one new buffer on ``load``.
+* Each new register takes its clock from a leaf of the tree near
+  ``adapt[k]`` with room for more sinks, its reset and scan enable from a
+  net of their buffer trees with room, and joins the scan chain just ahead
+  of ``adapt[k]``.
+* Every other cell is locked while the legalizer places the 25 new cells,
+  and released after it; the wires of the nets whose pins changed are
+  removed, and only these nets are routed again, globally and in detail.
+
+The sign-off configuration of the revision (``signoff/aec_eco.toml``)
+freezes the base's ports, pins, pin order, outline, placement and clock
+tree, except the eight new registers, and allows at most 200 added and no
+moved cells.
+
+5.2 Results
+-----------
+
+The figures below come from layout r15 (``make aec-layout`` at commit
+fd65523) and its ECO (``make aec-eco-layout`` at commit 766cf4d); the
+record is ``runs/r06_r15_freeze.rst``.
+
+.. list-table:: ECO on layout r15
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added
+     - 26: 8 registers, 8 multiplexers, 8 OR gates, 1 buffer on ``load``
+       and 1 buffer on the full scan enable net of ``adapt[4]``
+   * - cells moved
+     - 0 (every other cell locked)
+   * - nets routed again
+     - 59
+   * - router violations after the ECO
+     - 0
+   * - flow worst setup slack, slow corner
+     - +0.52 ns, as in the base
+   * - clock leaves of the new registers
+     - seven leaves, none over 8 sinks; two of the eight registers are on
+       the two leaves of ``aec_coef_wen``, the others on leaves nearby
+   * - registers, scan
+     - 15,849 on 16 chains; chain 3 holds 1,040; scan shift through all 16
+       passed (``make aec-eco-checks``)
+   * - equivalence with the patched RTL
+     - eqcheck exit 0, EQUIVALENT; a copy with one gate changed gives
+       NOT-EQUIVALENT, exit 1 (``make aec-eco-eqcheck``,
+       ``aec-eco-eqcheck-bad``)
+   * - clock figures
+     - as in the base: ``clk`` skew 0.115 ns slow, 0.138 ns fast; crossing
+       means +0.009 ns slow, -0.004 ns fast
+
+On layouts r11 and r12 the same script added 25 cells (no scan enable
+buffer) and routed 58 nets again; on r11 its sign-off run missed setup by
+0.0004 ns on a path that the base met by only 0.019 ns, which the repair
+stage's scaled wires then fixed (``runs/r06_r15_freeze.rst``, section 3).

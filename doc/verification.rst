@@ -346,7 +346,9 @@ The mutant draw of the sign-off flow, run at commit ``f57ef9b``, left the
 survivors below. Two of them, ``u_regs.aw_take`` stuck at 1 (survivor 95)
 and ``u_core_flag_sync.rst_in_n`` inverted in test mode (survivor 108), are
 now caught by the bus master's changed addresses and by the ``testmode``
-run. No test at the ports can catch the others.
+run. No test at the ports can catch the others. The draws of the sign-off
+runs on layouts r11 and r15 (frozen RTL of commit ``5136da9``) left the same
+six; the second ``clr_overrun`` mutant is numbered 17 in those draws.
 
 .. list-table:: Survivors no test can catch
    :header-rows: 1
@@ -358,7 +360,7 @@ run. No test at the ports can catch the others.
      - ``u_input.fill_buffer`` is never reset
      - The choice of hop store buffer is internal, and a pass works from
        either start.
-   * - 2, 16
+   * - 2, 16 (17 at r11 and r15)
      - ``w_strb[0]`` inverted and ``aw_word == ADDR_STATUS`` stuck at 1 in
        the logic of ``u_regs.clr_overrun``
      - ``STATUS.OVERRUN`` can never be set with two lanes, since a pass

@@ -83,3 +83,97 @@ ideal.
      - 0
      - 98,362 (synthesis)
      - 1.87 after the flop swap
+   * - r06
+     - 34e52aa
+     - routed, repaired, streamed; frozen outline
+     - +0.359 (sign-off)
+     - 0.00 (sign-off)
+     - +0.041 (sign-off)
+     - not recorded
+     - 0
+     - 98,942 (synthesis)
+     - 1.89 after the flop swap
+   * - r07
+     - aed22a1
+     - routed, repaired, streamed
+     - not recorded
+     - not recorded
+     - -0.002 shift, fast (sign-off)
+     - not recorded
+     - 0
+     - 98,942 (synthesis)
+     - not recorded
+   * - r08
+     - 1198d3b
+     - routed, repaired, streamed
+     - met (sign-off)
+     - 0.00 (sign-off)
+     - met (sign-off)
+     - not recorded
+     - 0
+     - 98,942 (synthesis)
+     - not recorded
+   * - r09
+     - d3aaac8
+     - routed, repaired, streamed
+     - +0.54 (flow)
+     - 0.00 (flow)
+     - met (flow)
+     - not recorded
+     - 0
+     - 98,942 (synthesis)
+     - not recorded
+   * - r11
+     - dfa0f4d
+     - routed, repaired, streamed
+     - +0.019 (sign-off)
+     - 0.00 (sign-off)
+     - +0.052 (sign-off)
+     - 20 tracks on 19 edges
+     - 0
+     - 98,942 (synthesis)
+     - 1.88 after the flop swap
+   * - r12
+     - c72da8e
+     - r11 with the repair stage run again
+     - +0.288 (sign-off)
+     - 0.00 (sign-off)
+     - +0.052 (sign-off)
+     - 20 tracks on 19 edges
+     - 0
+     - 98,942 (synthesis)
+     - 1.88 after the flop swap
+
+   * - r13
+     - 50d8c4b
+     - routed, repaired, streamed; sign-off stopped
+     - +0.66 (flow)
+     - 0.00 (flow)
+     - met (flow)
+     - 13 tracks on 11 edges
+     - 0
+     - 98,942 (synthesis)
+     - 1.89 after the flop swap
+   * - r14
+     - b8ba937
+     - routed, repaired, streamed; DEF not readable by sign-off
+     - +0.44 (flow)
+     - 0.00 (flow)
+     - met (flow)
+     - 12 tracks on 11 edges
+     - 0
+     - 98,942 (synthesis)
+     - 1.89 after the flop swap
+   * - r15
+     - fd65523
+     - routed, repaired, streamed
+     - +0.378 (sign-off)
+     - 0.00 (sign-off)
+     - +0.067 shift, fast (sign-off)
+     - 13 tracks on 12 edges
+     - 0
+     - 98,942 (synthesis)
+     - 1.89 after the flop swap
+
+Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
+and has no row.
