@@ -248,8 +248,8 @@ define aec_eq_run
 	  status=$$?; grep 'Verdict' $(1).out; echo "eqcheck exit $$status"; exit $$status
 endef
 
-.PHONY: aec-eqcheck-inputs aec-eqcheck aec-eqcheck-bad
-aec-eqcheck-inputs:
+.PHONY: aec-equiv-inputs aec-equiv aec-equiv-bad
+aec-equiv-inputs:
 	mkdir -p $(AEC_EQ_DIR)/synth $(AEC_EQ_DIR)/in $(AEC_EQ_DIR)/final
 	$(GATESYN) tools/eqcheck_stages.tcl $(AEC_EQ_DIR)/synth $(AEC_RTL) > $(AEC_EQ_DIR)/synth/synth.log 2>&1
 	$(if $(AEC_EQ_FROM_SYNTH),cmp -s $(AEC_EQ_DIR)/synth/aec.v $(AEC_RESULTS)/1_2_yosys.v || \
@@ -262,14 +262,14 @@ aec-eqcheck-inputs:
 	  $(LAYPNR) -exit flow/final_netlist.tcl > $(AEC_EQ_DIR)/final/netlist.log 2>&1
 	echo "$(AEC_FINAL_DIR)/6_final.odb" > $(AEC_EQ_DIR)/final/source.txt
 
-aec-eqcheck: aec-eqcheck-inputs
+aec-equiv: aec-equiv-inputs
 	$(call aec_eq_job,net.v,job)
 	$(call aec_eq_run,job)
 
 # The check must not prove a copy with one NAND2 turned into a NOR2; only
 # exit 1, a difference found, counts, since a refusal or no answer proves
 # nothing about the check.
-aec-eqcheck-bad: aec-eqcheck-inputs
+aec-equiv-bad: aec-equiv-inputs
 	$(PYTHON) tests/cases/netlist_bad.py $(AEC_EQ_DIR)/in/net.v $(AEC_EQ_DIR)/in/net_bad.v
 	$(call aec_eq_job,net_bad.v,job_bad)
 	cd $$(realpath $(AEC_EQ_DIR)) && $(EQCHECK) --config job_bad.yaml > job_bad.out 2>&1; \
@@ -320,7 +320,7 @@ AEC_ECO_VARIANT  ?= eco
 AEC_ECO_RESULTS   = $(AEC_FLOW_DIR)/results/ihp-sg13g2/aec/$(AEC_ECO_VARIANT)
 AEC_ECO_REPORTS   = $(AEC_FLOW_DIR)/reports/ihp-sg13g2/aec/$(AEC_ECO_VARIANT)
 
-.PHONY: aec-eco-synth aec-eco-layout aec-eco-eqcheck aec-eco-eqcheck-bad
+.PHONY: aec-eco-synth aec-eco-layout aec-eco-equiv aec-eco-equiv-bad
 aec-eco-synth: eco-src
 	mkdir -p $(AEC_ECO_BUILD)/synth
 	$(GATESYN) tools/synth.tcl $(AEC_ECO_BUILD)/synth $(ECO_RTL) > $(AEC_ECO_BUILD)/synth/synth.log 2>&1
@@ -343,11 +343,11 @@ AEC_ECO_EQ = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
              AEC_RTL="$(ECO_RTL)" AEC_FINAL_DIR=$(AEC_ECO_RESULTS) \
              AEC_EQ_DIR=$(AEC_ECO_BUILD)/eqcheck AEC_EQ_FROM_SYNTH=
 
-aec-eco-eqcheck: eco-src
-	$(AEC_ECO_EQ) aec-eqcheck
+aec-eco-equiv: eco-src
+	$(AEC_ECO_EQ) aec-equiv
 
-aec-eco-eqcheck-bad: eco-src
-	$(AEC_ECO_EQ) aec-eqcheck-bad
+aec-eco-equiv-bad: eco-src
+	$(AEC_ECO_EQ) aec-equiv-bad
 
 # Scan chains, scan shift and clock figures of the ECO's layout
 .PHONY: aec-eco-checks
