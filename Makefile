@@ -117,17 +117,17 @@ layout-checks: power-sources-check
 	fi
 
 ci: function-checks aec-layout layout-checks xprop xprop-bad scan-shift scan-shift-bad \
-    aec-eqcheck aec-eqcheck-bad aec-eco-synth aec-eco-layout aec-eco-eqcheck
+    aec-equiv aec-equiv-bad aec-eco-synth aec-eco-layout aec-eco-equiv
 
 # Both revisions: the base, then the ECO on the base's routed layout. Every
 # step runs even after one fails, and the target fails if any did.
 SIGNOFF_STEPS = "signoff run signoff/aec.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec" \
                 "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad" \
-                "$(MAKE) --no-print-directory aec-eqcheck aec-eqcheck-bad aec-views" \
+                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views" \
                 "$(MAKE) --no-print-directory aec-eco-room" \
                 "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
                 "signoff run signoff/aec_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
-                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-eqcheck aec-eco-eqcheck-bad aec-eco-views"
+                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views"
 
 signoff: aec-layout
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -272,9 +272,9 @@ record is ``runs/r06_r15_freeze.rst``.
      - 15,849 on 16 chains; chain 3 holds 1,040; scan shift through all 16
        passed (``make aec-eco-checks``)
    * - equivalence with the patched RTL
-     - eqcheck exit 0, EQUIVALENT; a copy with one gate changed gives
-       NOT-EQUIVALENT, exit 1 (``make aec-eco-eqcheck``,
-       ``aec-eco-eqcheck-bad``)
+     - the equivalence check exit 0, EQUIVALENT; a copy with one gate changed gives
+       NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
+       ``aec-eco-equiv-bad``)
    * - clock figures
      - as in the base: ``clk`` skew 0.115 ns slow, 0.138 ns fast; crossing
        means +0.009 ns slow, -0.004 ns fast

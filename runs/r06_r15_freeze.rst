@@ -239,7 +239,7 @@ Own scripts on the final layout: utilization 62.4 % after the flop swap;
 ``clk`` at the crossings +0.009 and -0.004 ns; SRAM lead 0.131 to 0.577 ns
 at slow, 10 of 22 outside 150 to 250 ps; room for the ECO 44.2 % with two
 free sinks on each of the unit's two leaves; 16 chains, scan shift passed;
-eqcheck proved the routed netlist equal to the RTL (exit 0), and found the
+the equivalence check proved the routed netlist equal to the RTL (exit 0), and found the
 copy with one changed gate different (exit 1).
 
 The whole sign-off run (``signoff run signoff/aec.toml -j 6 --record``):
@@ -301,8 +301,8 @@ The ECO (``make aec-eco-layout`` at commit 766cf4d) added 26 cells, moved
 none and routed 59 nets again with no router violation; band 4 took a
 buffer on its full scan enable net (``doc/eco.rst``, section 5). The own
 checks (``make aec-eco-checks``) passed: 16 chains, chain 3 with 1,040
-flops, scan shift through all 16, and the base's clock figures. eqcheck
-proved the routed ECO netlist equal to the patched RTL (exit 0) and found
+flops, scan shift through all 16, and the base's clock figures. The
+equivalence check proved the routed ECO netlist equal to the patched RTL (exit 0) and found
 the copy with one changed gate different (exit 1).
 
 The whole sign-off run (``signoff run signoff/aec_eco.toml -j 4 --record``
