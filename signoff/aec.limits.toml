@@ -73,3 +73,10 @@ min = 72
 [[goal]]
 figure = "bench_max_latency_samples"
 max = 72
+
+# Outline, fixed at RTL freeze from 62 % starting utilization:
+# 3,208.6 um x 2,011.165 um = 6,453,024 um2 (under the 7 mm2 ceiling)
+
+[[goal]]
+figure = "die_area_um2"
+max = 6453100
