@@ -42,6 +42,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Every net must switch within a tenth of the core period. At 0.8 ns the
+# cells are used well inside their characterized input slews (0.019 to
+# 2.51 ns); the SRAM inputs keep their own Liberty limit of 0.595 ns.
+set_max_transition 0.8 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -400,6 +400,12 @@ Clock gates (``aec_clock_gate`` around ``sg13g2_slgcp_1``) sit on each lane and
 on each filterbank. They are enabled while their unit works and are forced on
 by ``test_mode``.
 
+Every net, data and clock, must switch in at most 0.8 ns at every corner and
+in both modes, a tenth of the core period. The standard cells are
+characterized for input slews from 0.019 to 2.51 ns and the SRAM inputs up
+to 0.595 ns, their own limit, so the limit keeps every cell well inside its
+tables.
+
 6 Implementation
 ================
 

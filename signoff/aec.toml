@@ -30,6 +30,10 @@ sdc  = ["constraints/aec_func.sdc"]
 name = "shift"
 sdc  = ["constraints/aec_shift.sdc"]
 
+# Each mode's SDC limits every net's transition to 0.8 ns
+[timing]
+max_slew_ns = 0.8
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
