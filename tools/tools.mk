@@ -161,22 +161,59 @@ aec-scan-check-bad:
 	grep -q 'chain 2: ends on the first synchronizer stage u_core_reset_sync.stage1' $(AEC_FLOW_DIR)/scan_chains_bad.check
 	grep FAULT $(AEC_FLOW_DIR)/scan_chains_bad.check
 
-# Clock skew, insertion delay, SRAM lead and crossing arrivals of a stage
-AEC_CLOCK_STAGE ?= 4_cts
-.PHONY: aec-clock-report aec-clock-report-bad aec-congestion-picture
+# Clock skew, insertion delay, SRAM lead, crossing arrivals and clock slew
+# of a stage, in one session a corner and mode. The final stage is read
+# from the final layout, the repaired variant where that is newer.
+# AEC_SPEF_DIR names a folder with one SPEF a corner, such as sign-off's
+# parasitics; without it the wires are estimated from the placement.
+AEC_CLOCK_STAGE   ?= 4_cts
+AEC_CLOCK_RESULTS  = $(if $(filter 6_final,$(AEC_CLOCK_STAGE)),$(AEC_FINAL_DIR),$(AEC_RESULTS))
+AEC_CLOCK_WORK     = $(AEC_FLOW_DIR)/clock_report
+AEC_SPEF_DIR      ?=
+
+.PHONY: aec-clock-report aec-clock-report-bad aec-clock-slew-bad aec-clock-window-bad aec-congestion-picture
 aec-clock-report:
-	AEC_ODB=$(AEC_RESULTS)/$(AEC_CLOCK_STAGE).odb AEC_SDC=$(AEC_RESULTS)/$(AEC_CLOCK_STAGE).sdc \
+	AEC_ODB=$(AEC_CLOCK_RESULTS)/$(AEC_CLOCK_STAGE).odb AEC_SPEF_DIR=$(AEC_SPEF_DIR) \
+	AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/$(notdir $(AEC_CLOCK_RESULTS))_$(AEC_CLOCK_STAGE) \
 	  $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl
 
 # The report must fail on the tree without its axi_clk delay trunk
 aec-clock-report-bad:
 	AEC_ODB=$(AEC_RESULTS)/4_cts.odb AEC_BAD_ODB=$(AEC_FLOW_DIR)/clock_report_bad.odb \
 	  $(LAYPNR) -exit tests/cases/clock_report_bad.tcl > $(AEC_FLOW_DIR)/clock_report_bad.log 2>&1
-	if AEC_ODB=$(AEC_FLOW_DIR)/clock_report_bad.odb AEC_SDC=$(AEC_RESULTS)/4_cts.sdc \
+	if AEC_ODB=$(AEC_FLOW_DIR)/clock_report_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/trunk_bad \
 	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_report_bad.check 2>&1; then \
 	  echo "clock report passed a tree without the axi_clk trunk"; exit 1; \
 	fi
 	grep 'mean axi_clk arrival at the crossing registers' $(AEC_FLOW_DIR)/clock_report_bad.check
+
+# The report must fail on the final layout with one clock leaf made the
+# weakest buffer and given the sinks of its sibling leaves, in both modes
+aec-clock-slew-bad:
+	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_BAD_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb \
+	  $(LAYPNR) -exit tests/cases/clock_slew_bad.tcl > $(AEC_FLOW_DIR)/clock_slew_bad.log 2>&1
+	if AEC_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/slew_bad \
+	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_slew_bad.check 2>&1; then \
+	  echo "clock report passed a clock net over its transition limit"; exit 1; \
+	fi
+	grep 'FAULT  shift slow: clock slew .* at clock_slew_bad/X, over the limit' $(AEC_FLOW_DIR)/clock_slew_bad.check
+	grep 'FAULT  func slow: clock slew .* at clock_slew_bad/X, over the limit' $(AEC_FLOW_DIR)/clock_slew_bad.check
+
+# The report must fail on an SRAM outside its own lead window and on a
+# table entry that names no SRAM, and must judge an SRAM that the table
+# gives a wide window by that window alone
+aec-clock-window-bad:
+	if AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_LEAD_WINDOWS=tests/cases/sram_lead_windows_bad.tcl \
+	    AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/window_bad \
+	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_window_bad.check 2>&1; then \
+	  echo "clock report passed an SRAM outside its own lead window"; exit 1; \
+	fi
+	if grep -F 'FAULT  SRAM g_lane[0].u_lane.g_bank[1].u_sram.u_macro leads' $(AEC_FLOW_DIR)/clock_window_bad.check; then \
+	  echo "clock report held an SRAM to the plan in spite of its own window"; exit 1; \
+	fi
+	grep -F 'FAULT  the window table names g_lane[0].u_lane.g_bank[9].u_sram.u_macro,' $(AEC_FLOW_DIR)/clock_window_bad.check
+	grep -E 'FAULT  SRAM g_lane\[1\]\.u_lane\.g_bank\[0\]\.u_sram\.u_macro leads .* own window 0\.050 to 0\.100' \
+	  $(AEC_FLOW_DIR)/clock_window_bad.check
 
 # Room that the final base layout keeps for the hold-off ECO: density in
 # the region of aec_coef_wen and free sinks on its clock leaves
