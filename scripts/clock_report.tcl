@@ -1,65 +1,69 @@
 # ============================================================================
-# clock_report.tcl : clock skew, insertion delay and crossing arrivals
+# clock_report.tcl : clock skew, SRAM lead, crossings and clock slew
 # ============================================================================
 
-source [file join [file dirname [info script]] .. flow floorplan.tcl]
+set scripts [file dirname [file normalize [info script]]]
+set root    [file dirname $scripts]
 
-set corners        {slow fast}
-set clocks         {clk axi_clk}
-set max_mean_gap   0.100
 set sram_lead_plan {0.150 0.250}
 set corner_of_plan slow
+set lead_corners   {slow fast}
+set slack_margin   0.050
+
+# Sessions as mode, corner and the parts that each one reports
+set sessions {
+  func  slow {tree sram slew}
+  func  typ  {slew}
+  func  fast {tree sram slew}
+  shift slow {slew}
+  shift typ  {slew}
+  shift fast {slew}
+}
+set mode_sdcs  [dict create func $root/constraints/aec_func.sdc shift $root/constraints/aec_shift.sdc]
+set extraction {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 # ----------------------------------------------------------------------------
-# Layout, libraries, constraints and parasitics
+# Layout, parasitics and lead windows
 # ----------------------------------------------------------------------------
 
-# AEC_ODB names a database of the same tool, or AEC_DEF a DEF; AEC_SDC the
-# constraints written with it; AEC_SPEF extracted parasitics, else the wires
-# are estimated from the placement
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros   [list $::aec_plan::strip_master $::aec_plan::line_master]
-set views    {slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-              fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}}
-
-define_corners {*}$corners
-foreach corner $corners {
-  lassign [dict get $views $corner] cells sram_view
-  read_liberty -corner $corner $platform/lib/$cells.lib
-  foreach macro $macros {
-    read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_view.lib
-  }
-}
-
-if {[info exists ::env(AEC_ODB)]} {
-  read_db $::env(AEC_ODB)
-} elseif {[info exists ::env(AEC_DEF)]} {
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach macro $macros {
-    read_lef $sram_dir/lef/$macro.lef
-  }
-  read_def $::env(AEC_DEF)
-} else {
-  puts "clock_report: set AEC_ODB or AEC_DEF, and AEC_SDC"
+# AEC_ODB or AEC_DEF names the layout and AEC_CLOCK_WORK the folder for the
+# sessions' logs. AEC_SPEF_DIR holds one SPEF a corner, named by the
+# extraction corner (slow_1p08V_125C.spef); without it the sessions estimate
+# the wires from the placement. AEC_LEAD_WINDOWS replaces the window table.
+if {![info exists ::env(AEC_ODB)] && ![info exists ::env(AEC_DEF)]} {
+  puts "clock_report: set AEC_ODB or AEC_DEF"
   exit 1
 }
-if {![info exists ::env(AEC_SDC)]} {
-  puts "clock_report: set AEC_SDC"
+if {![info exists ::env(AEC_CLOCK_WORK)]} {
+  puts "clock_report: set AEC_CLOCK_WORK"
   exit 1
 }
-read_sdc $::env(AEC_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 if {[info exists ::env(AEC_SPEF)]} {
-  read_spef $::env(AEC_SPEF)
-} else {
-  estimate_parasitics -placement
+  puts "clock_report: AEC_SPEF would serve every corner; set AEC_SPEF_DIR instead"
+  exit 1
+}
+set work $::env(AEC_CLOCK_WORK)
+file mkdir $work
+
+set spef_dir ""
+if {[info exists ::env(AEC_SPEF_DIR)] && $::env(AEC_SPEF_DIR) ne ""} {
+  set spef_dir $::env(AEC_SPEF_DIR)
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set window_file $root/flow/sram_lead_windows.tcl
+if {[info exists ::env(AEC_LEAD_WINDOWS)]} {
+  set window_file $::env(AEC_LEAD_WINDOWS)
+}
+if {![file exists $window_file]} {
+  puts "clock_report: no window table $window_file"
+  exit 1
+}
+source $window_file
+if {![info exists sram_lead_windows]} {
+  puts "clock_report: $window_file sets no sram_lead_windows"
+  exit 1
+}
+
 set faults 0
 
 proc fault {text} {
@@ -68,242 +72,227 @@ proc fault {text} {
   incr faults
 }
 
-proc instance_of {pin} {
-  regsub {/[^/]+$} [get_full_name $pin] {} name
-  return $name
-}
-
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
 # ----------------------------------------------------------------------------
-# Arrivals at the clock pins
+# Sessions
 # ----------------------------------------------------------------------------
 
-# Rising-edge latency of a clock pin, midway between early and late:
-# {clock seconds} or ""
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  foreach line [split $text \n] {
-    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-      return [list $clock [expr {($early + $late) / 2}]]
-    }
-  }
-  return ""
-}
-
-# Sinks of each clock: register clock pins, with the SRAM clock pins apart;
-# clock gates pass the clock on and are no sinks
-set arrival [dict create]
-set kind    [dict create]
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  set inst  [instance_of $pin]
-  set odb   [$block findInst $inst]
-  if {$odb eq "NULL"} continue
-  set master [$odb getMaster]
-  if {[string match *lgcp* [$master getName]]} continue
-  dict set kind $inst [expr {[$master isBlock] ? "sram" : "flop"}]
-  foreach corner $corners {
-    set found [rise_arrival $pin $corner]
-    if {$found ne ""} {
-      dict set arrival $corner $inst $found
-    }
-  }
-}
-
-proc stats {values} {
-  set n [llength $values]
-  if {!$n} {
-    return {0 0 0 0}
-  }
-  set sorted [lsort -real $values]
-  list $n [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / $n}] [lindex $sorted end]
-}
-
-# ----------------------------------------------------------------------------
-# Skew and insertion delay
-# ----------------------------------------------------------------------------
-
-puts "Insertion delay at the register clock pins (ns, midway between early and late)"
-puts [format "%-6s  %-8s  %-5s  %6s  %7s  %7s  %7s  %7s" corner clock sinks count min mean max skew]
-foreach corner $corners {
-  foreach clock $clocks {
-    foreach sink {flop sram} {
-      set values {}
-      dict for {inst entry} [dict get $arrival $corner] {
-        lassign $entry on time
-        if {$on eq $clock && [dict get $kind $inst] eq $sink} {
-          lappend values $time
-        }
-      }
-      lassign [stats $values] n low mean high
-      if {!$n} continue
-      puts [format "%-6s  %-8s  %-5s  %6d  %7.3f  %7.3f  %7.3f  %7.3f" $corner $clock $sink $n \
-        $low $mean $high [expr {$high - $low}]]
-    }
-  }
-}
-
-# Mean arrival of the clk flops by column and tier, west to east
-proc place_of {inst} {
-  global block dbu
-  set box [[$block findInst $inst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set column [expr {max(0, min($::aec_plan::columns - 1, int(($x - $::aec_plan::core_x0) / $::aec_plan::column_width)))}]
-  set tier [expr {$y > $::aec_plan::spine_y1 ? "north" : ($y < $::aec_plan::spine_y0 ? "south" : "spine")}]
-  list $column $tier
-}
-
-puts ""
-puts "Mean clk arrival at the flops by column and tier (ns)"
-puts [format "%-6s  %-6s  %s" corner tier "column 0 to 4"]
-foreach corner $corners {
-  set sums [dict create]
-  dict for {inst entry} [dict get $arrival $corner] {
-    lassign $entry on time
-    if {$on ne "clk" || [dict get $kind $inst] ne "flop"} continue
-    dict lappend sums [place_of $inst] $time
-  }
-  foreach tier {north spine south} {
-    set row {}
-    for {set c 0} {$c < $::aec_plan::columns} {incr c} {
-      if {[dict exists $sums [list $c $tier]]} {
-        lassign [stats [dict get $sums [list $c $tier]]] n low mean high
-        lappend row [format "%6.3f (%4d)" $mean $n]
-      } else {
-        lappend row [format "%13s" -]
-      }
-    }
-    puts [format "%-6s  %-6s  %s" $corner $tier [join $row "  "]]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# SRAM clock against its read registers
-# ----------------------------------------------------------------------------
-
-# Read registers: the flops that an A_DOUT pin reaches through buffers
-proc read_registers {macro} {
-  set found {}
-  foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set queue [list [$iterm getNet]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} continue
-        set inst [$other getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_s?df} $master]} {
-          dict set found [plain [$inst getName]] 1
-        } elseif {[regexp {^sg13g2_buf} $master]} {
-          lappend queue [[$inst findITerm X] getNet]
-        }
-      }
-    }
-  }
-  dict keys $found
-}
-
-puts ""
-puts "SRAM clock lead: mean arrival at its read registers less that at A_CLK (ns), plan [join $sram_lead_plan { to }] at $corner_of_plan"
-puts [format "%-48s  %5s  %s" macro reads [join [lmap corner $corners {format "%7s" $corner}] "  "]]
-set leads [dict create]
-set late  {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set name  [plain [$macro getName]]
-  set reads [read_registers $macro]
-  set row {}
-  set outside 0
-  foreach corner $corners {
-    set key $name
-    if {![dict exists $arrival $corner $key] || ![llength $reads]} {
-      lappend row [format "%7s" -]
+set program [info nameofexecutable]
+set threads [ord::thread_count]
+set figures [dict create]
+set times   {}
+foreach {mode corner parts} $sessions {
+  set stem  $work/${mode}_$corner
+  set data  $stem.data
+  file delete -force $data
+  set ::env(AEC_MODE)        $mode
+  set ::env(AEC_CORNER)      $corner
+  set ::env(AEC_CLOCK_PARTS) $parts
+  set ::env(AEC_SDC)         [dict get $mode_sdcs $mode]
+  set ::env(AEC_CLOCK_DATA)  $data
+  unset -nocomplain ::env(AEC_SPEF)
+  if {$spef_dir ne ""} {
+    set spef $spef_dir/[dict get $extraction $corner].spef
+    if {![file exists $spef]} {
+      fault "$mode $corner: no parasitics $spef"
       continue
     }
-    set sram [lindex [dict get $arrival $corner $key] 1]
-    set times {}
-    foreach read $reads {
-      if {[dict exists $arrival $corner $read]} {
-        lappend times [lindex [dict get $arrival $corner $read] 1]
+    set ::env(AEC_SPEF) $spef
+  }
+
+  set start  [clock milliseconds]
+  set status 0
+  if {[catch {exec $program -threads $threads -exit $scripts/clock_session.tcl >& $stem.log}]} {
+    set status [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : -1}]
+  }
+  lappend times "$mode $corner [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
+
+  set in [open $stem.log]
+  puts "== $mode $corner"
+  puts [string trimright [read $in]]
+  puts ""
+  close $in
+
+  if {![file exists $data]} {
+    fault "$mode $corner: the session ended with status $status and no figures (see $stem.log)"
+    continue
+  }
+  set in [open $data]
+  set found [read $in]
+  close $in
+  dict set figures $mode $corner $found
+  incr faults [dict get $found faults]
+  if {$status && ![dict get $found faults]} {
+    fault "$mode $corner: the session ended with status $status"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM lead and slacks
+# ----------------------------------------------------------------------------
+
+# Lead range of one SRAM at one corner in which every slack keeps the margin:
+# {least most}, or "" where a slack is missing. More lead moves slack ps for
+# ps from the SRAM input setup and the read-register hold to the
+# read-register setup and the SRAM input hold.
+proc lead_range {entry} {
+  global slack_margin
+  foreach key {lead read_setup read_hold input_setup input_hold} {
+    set $key [dict get $entry $key]
+    if {[set $key] eq ""} {
+      return ""
+    }
+  }
+  list [expr {$lead + max($slack_margin - $read_setup, $slack_margin - $input_hold)}] \
+       [expr {$lead + min($read_hold - $slack_margin, $input_setup - $slack_margin)}]
+}
+
+proc shown {value} {
+  if {$value eq ""} {
+    return -
+  }
+  format %.3f $value
+}
+
+proc shown_range {range} {
+  if {$range eq ""} {
+    return -
+  }
+  lassign $range least most
+  if {$least > $most} {
+    return none
+  }
+  format "%.3f to %.3f" $least $most
+}
+
+set macros {}
+foreach corner $lead_corners {
+  if {![dict exists $figures func $corner srams]} {
+    fault "func $corner: no SRAM figures"
+    continue
+  }
+  foreach name [dict keys [dict get $figures func $corner srams]] {
+    if {$name ni $macros} {
+      lappend macros $name
+    }
+  }
+}
+
+puts "SRAM clock lead (mean arrival at its read registers less that at A_CLK) and worst slacks (ns)"
+puts [format "%-44s  %-6s  %5s  %6s  %6s  %6s  %6s  %6s  %s" macro corner reads lead \
+  "read" "read" "input" "input" "range, all slacks at least [format %.3f $slack_margin]"]
+puts [format "%-44s  %-6s  %5s  %6s  %6s  %6s  %6s  %6s" "" "" "" "" setup hold setup hold]
+set ranges [dict create]
+foreach name $macros {
+  foreach corner $lead_corners {
+    if {![dict exists $figures func $corner srams $name]} {
+      fault "$name: no figures at $corner"
+      continue
+    }
+    set entry [dict get $figures func $corner srams $name]
+    set range [lead_range $entry]
+    dict set ranges $name $corner $range
+    puts [format "%-44s  %-6s  %5d  %6s  %6s  %6s  %6s  %6s  %s" $name $corner [dict get $entry reads] \
+      {*}[lmap key {lead read_setup read_hold input_setup input_hold} {shown [dict get $entry $key]}] \
+      [shown_range $range]]
+    foreach key {lead read_setup read_hold input_setup input_hold} text {
+      "no lead, for want of read registers or clock arrivals"
+      "no timed read path" "no timed read path" "no timed input pin" "no timed input pin"
+    } {
+      if {[dict get $entry $key] eq ""} {
+        fault "$name at $corner: $text"
+        break
       }
     }
-    lassign [stats $times] n low mean high
-    set lead [expr {$mean - $sram}]
-    dict lappend leads $corner $lead
-    lappend row [format "%7.3f" $lead]
-    if {$lead < 0} {
-      lappend late "$name ($corner, [format %.3f $lead] ns)"
-    }
-    if {$corner eq $corner_of_plan && ($lead < [lindex $sram_lead_plan 0] || $lead > [lindex $sram_lead_plan 1])} {
-      set outside 1
-    }
-  }
-  if {$outside} {
-    lappend row "outside the plan"
-  }
-  puts [format "%-48s  %5d  %s" $name [llength $reads] [join $row "  "]]
-}
-foreach entry $late {
-  fault "SRAM $entry is clocked after its read registers"
-}
-foreach corner $corners {
-  if {[dict exists $leads $corner]} {
-    lassign [stats [dict get $leads $corner]] n low mean high
-    puts [format "%-6s lead: least %.3f, mean %.3f, most %.3f ns" $corner $low $mean $high]
   }
 }
 
 # ----------------------------------------------------------------------------
-# Crossing registers
+# Lead windows
 # ----------------------------------------------------------------------------
 
-# Registers that launch or capture a path between the two clocks, each on
-# its own clock's side
-set side [dict create clk {} axi_clk {}]
-foreach {from to} {clk axi_clk axi_clk clk} {
-  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                  -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
-    dict set side $from [instance_of [get_property $path startpoint]] 1
-    dict set side $to   [instance_of [get_property $path endpoint]] 1
+set windows [dict create]
+dict for {name window} $sram_lead_windows {
+  if {$name ni $macros} {
+    fault "the window table names $name, which is no SRAM of this layout"
+  } elseif {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] ||
+            ![string is double -strict [lindex $window 1]] || [lindex $window 0] > [lindex $window 1]} {
+    fault "the window table gives $name \"$window\", not {least most} in ns"
+  } else {
+    dict set windows $name $window
   }
 }
 
 puts ""
-puts "Mean arrival at the crossing registers (ns)"
-puts [format "%-6s  %-12s  %-12s  %s" corner "clk (count)" "axi_clk" "axi_clk less clk"]
-foreach corner $corners {
-  set means {}
-  foreach clock $clocks {
-    set times {}
-    foreach inst [dict keys [dict get $side $clock]] {
-      if {[dict exists $arrival $corner $inst] && [lindex [dict get $arrival $corner $inst] 0] eq $clock} {
-        lappend times [lindex [dict get $arrival $corner $inst] 1]
-      }
+puts "SRAM lead against its window at $corner_of_plan (ns): its own from the window table, else the plan's [join $sram_lead_plan { to }]"
+puts [format "%-44s  %7s  %-16s  %s" macro lead "range, both" window]
+set outside {}
+foreach name $macros {
+
+  # The corners' ranges are intersected as they stand, although a change to
+  # the tree moves the lead at fast by about half as much as at slow.
+  set both ""
+  foreach corner $lead_corners {
+    if {![dict exists $ranges $name $corner] || [dict get $ranges $name $corner] eq ""} {
+      set both ""
+      break
     }
-    lassign [stats $times] n low mean high
-    lappend means $mean $n
+    lassign [dict get $ranges $name $corner] least most
+    if {$both eq ""} {
+      set both [list $least $most]
+    } else {
+      set both [list [expr {max($least, [lindex $both 0])}] [expr {min($most, [lindex $both 1])}]]
+    }
   }
-  lassign $means clk_mean clk_count axi_mean axi_count
-  if {!$clk_count || !$axi_count} {
-    fault "$corner: no crossing registers found ($clk_count on clk, $axi_count on axi_clk)"
+  if {[dict exists $windows $name]} {
+    set window [dict get $windows $name]
+    set source "own window"
+  } else {
+    set window $sram_lead_plan
+    set source "planned window"
+  }
+  set lead ""
+  if {[dict exists $figures func $corner_of_plan srams $name]} {
+    set lead [dict get $figures func $corner_of_plan srams $name lead]
+  }
+  set verdict ""
+  if {$lead ne "" && ($lead < [lindex $window 0] || $lead > [lindex $window 1])} {
+    set verdict "outside"
+  }
+  puts [string trimright [format "%-44s  %7s  %-16s  %-14s  %s" $name [shown $lead] [shown_range $both] \
+    [format "%.3f to %.3f" {*}$window] $verdict]]
+  if {$verdict ne ""} {
+    lappend outside [format "SRAM %s leads its read registers by %.3f ns at %s, outside its %s %.3f to %.3f" \
+      $name $lead $corner_of_plan $source {*}$window]
+  }
+}
+foreach text $outside {
+  fault $text
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+puts ""
+puts "Worst slew on the clock network (ns)"
+puts [format "%-5s  %-6s  %6s  %6s  %6s  %5s  %s" mode corner pins limit worst over pin]
+foreach {mode corner parts} $sessions {
+  if {"slew" ni $parts} continue
+  if {![dict exists $figures $mode $corner slew]} {
+    puts [format "%-5s  %-6s  %6s" $mode $corner -]
     continue
   }
-  set gap [expr {$axi_mean - $clk_mean}]
-  puts [format "%-6s  %6.3f (%3d)  %6.3f (%3d)  %+7.3f" $corner $clk_mean $clk_count $axi_mean $axi_count $gap]
-  if {abs($gap) > $max_mean_gap} {
-    fault [format "%s: mean axi_clk arrival at the crossing registers is %+.3f ns from clk's, over %.3f" \
-      $corner $gap $max_mean_gap]
-  }
+  set slew [dict get $figures $mode $corner slew]
+  puts [format "%-5s  %-6s  %6d  %6s  %6s  %5d  %s" $mode $corner [dict get $slew pins] \
+    [shown [dict get $slew limit]] [shown [dict get $slew worst]] [dict get $slew over] [dict get $slew pin]]
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
+puts ""
+puts "Sessions: [join $times {, }]"
 if {$faults} {
   puts "CLOCK REPORT FAILED: $faults faults"
   exit 1
