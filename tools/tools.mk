@@ -318,12 +318,18 @@ aec-equiv-bad: aec-equiv-inputs
 # Hand-off views of the final layout
 # ----------------------------------------------------------------------------
 
-AEC_VIEWS_DIR  ?= $(AEC_BUILD)/views
+AEC_VIEWS_DIR    ?= $(AEC_BUILD)/views
+AEC_VIEW_CORNERS  = slow typ fast
+AEC_VIEW_MODES    = func shift
+AEC_VIEW_FILES    = aec.gds aec.lef aec.v \
+                    $(foreach corner,$(AEC_VIEW_CORNERS),aec_$(corner).lib aec_$(corner).spef) \
+                    $(foreach mode,$(AEC_VIEW_MODES),aec_$(mode).sdc)
+AEC_TYP_LIBS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(AEC_SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                    $(AEC_SRAM_LIBS)/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
-# One laypnr session a corner, so that neither Liberty view takes the other
+# One laypnr session a corner, so that no Liberty view takes another
 # corner's delays
-AEC_VIEW_FILES = aec.gds aec.lef aec.v aec.sdc aec_slow.lib aec_fast.lib aec_slow.spef aec_fast.spef
-
 define aec_view_session
 	AEC_CORNER=$(1) AEC_CORNER_LIBS="$(2)" AEC_VIEWS_DIR=$(AEC_VIEWS_DIR) \
 	AEC_FINAL_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_FINAL_SDC=$(AEC_FINAL_DIR)/6_final.sdc \
@@ -332,12 +338,40 @@ define aec_view_session
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/views.tcl > $(AEC_VIEWS_DIR)/views_$(1).log 2>&1
 endef
 
+# A mode's SDC is written with the three corners and their SPEF views loaded,
+# then read on the netlist view at each corner alone, in sessions that source
+# no sign-off file, and must give the writing session's worst slack there
+define aec_view_sdc
+	AEC_MODE=$(1) AEC_MODE_SDC=constraints/aec_$(1).sdc AEC_VIEWS_DIR=$(AEC_VIEWS_DIR) \
+	AEC_SLOW_LIBS="$(AEC_SLOW_LIBS)" AEC_TYP_LIBS="$(AEC_TYP_LIBS)" AEC_FAST_LIBS="$(AEC_FAST_LIBS)" \
+	AEC_FINAL_ODB=$(AEC_FINAL_DIR)/6_final.odb \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/views_sdc.tcl > $(AEC_VIEWS_DIR)/views_$(1).log 2>&1
+	if grep -n -E -e '^[[:space:]]*source[[:space:]]|/opt/|-library ' $(AEC_VIEWS_DIR)/aec_$(1).sdc; then \
+	  echo "aec_$(1).sdc still needs a file or library outside the views"; exit 1; \
+	fi
+	$(call aec_view_sdc_check,$(1),slow,$(AEC_SLOW_LIBS))
+	$(call aec_view_sdc_check,$(1),typ,$(AEC_TYP_LIBS))
+	$(call aec_view_sdc_check,$(1),fast,$(AEC_FAST_LIBS))
+endef
+
+define aec_view_sdc_check
+	AEC_MODE=$(1) AEC_CORNER=$(2) AEC_CORNER_LIBS="$(3)" AEC_VIEWS_DIR=$(AEC_VIEWS_DIR) \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/views_sdc_check.tcl \
+	  > $(AEC_VIEWS_DIR)/views_$(1)_$(2).log 2>&1; \
+	  status=$$?; tail -1 $(AEC_VIEWS_DIR)/views_$(1)_$(2).log; exit $$status
+endef
+
+# The single flow SDC of earlier runs is removed with the views, since the
+# chip takes one SDC a mode.
 .PHONY: aec-views
 aec-views:
 	mkdir -p $(AEC_VIEWS_DIR)
-	rm -f $(addprefix $(AEC_VIEWS_DIR)/,$(AEC_VIEW_FILES))
+	rm -f $(addprefix $(AEC_VIEWS_DIR)/,$(AEC_VIEW_FILES) aec.sdc)
 	$(call aec_view_session,slow,$(AEC_SLOW_LIBS))
+	$(call aec_view_session,typ,$(AEC_TYP_LIBS))
 	$(call aec_view_session,fast,$(AEC_FAST_LIBS))
+	$(call aec_view_sdc,func)
+	$(call aec_view_sdc,shift)
 	echo "$(AEC_FINAL_DIR)" > $(AEC_VIEWS_DIR)/source.txt
 	for view in $(AEC_VIEW_FILES); do \
 	  [ -s $(AEC_VIEWS_DIR)/$$view ] || { echo "view $$view was not written"; exit 1; }; \
