@@ -37,10 +37,11 @@ read_sdc $model_sdc
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The rules are nominal only; like sign-off, the slow corner takes their
-# capacitance times 1.12 and the fast corner times 0.88, and the corner's
-# SPEF and timing model are written from that copy.
-set cap_factor [dict get {slow 1.12 fast 0.88} $corner]
+# The rules are nominal only. As in sign-off, the slow corner takes their
+# capacitance times 1.12, the fast corner times 0.88 and the typical corner
+# as extracted, and the corner's SPEF and timing model are written from that
+# copy.
+set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 set nominal [file join $views_dir aec_${corner}_nominal.spef]
 extract_parasitics -ext_model_file $::env(AEC_RCX_RULES)
 write_spef $nominal
@@ -66,6 +67,5 @@ report_checks -path_delay min -format end -group_path_count 5
 if {$corner eq "slow"} {
   write_abstract_lef [file join $views_dir aec.lef]
   write_verilog      [file join $views_dir aec.v]
-  file copy -force $final_sdc             [file join $views_dir aec.sdc]
-  file copy -force $::env(AEC_FINAL_GDS)  [file join $views_dir aec.gds]
+  file copy -force $::env(AEC_FINAL_GDS) [file join $views_dir aec.gds]
 }
