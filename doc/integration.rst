@@ -2,26 +2,148 @@
 Sanderling-AEC integration notes
 =====================================
 
-1 Placement in the chip
-=======================
+1 Outline and pins
+==================
 
-The block is a hard macro of 3,208.6 um by 2,011.2 um. The input stream pins lie
-on the west edge within the spine and abut the microphone decimators; the
-output stream pins lie on the east edge within the spine. The AXI4-Lite pins,
-the clocks and the resets enter on the north edge at the mouth of the center
-channel, and the scan pins leave on the south edge at the same place. Signals
-use Metal1 to Metal5. TopMetal2 is free for the chip above the whole block.
+Sanderling-AEC is a flat hard macro of 3,208.6 um by 2,011.165 um that
+contains its 22 SRAMs. It is delivered in two revisions. The base revision is
+the design of the specification, and the ECO revision holds off a band's
+coefficient write-back for one hop after its double-talk flag clears. The ECO
+revision is built on the base's routed layout and keeps its outline, pins,
+macros and supply grid, and the same place in the chip takes either
+revision.
+
+Signals inside the block use Metal1 to Metal5, and the supply grid ends in
+TopMetal1. TopMetal2 is free for the chip above the whole block.
+
+The input stream pins lie on the west edge and the output stream pins on the
+east edge, both within the spine (y 804.48 to 1,206.685 um). The AXI4-Lite
+pins, the clocks and the resets enter on the north edge at the mouth of
+channel 2 (x 1,478.78 to 1,729.82 um), and the test pins leave on the south
+edge at the same place. Every pin is a rectangle 0.20 um wide along the edge
+and 0.72 um deep.
+
+The pins are listed below as placed in layout r15, where both revisions agree.
+Pins are frozen and later layouts keep these figures. A span runs along the
+edge from the low side of the first pin to the high side of the last, in x
+from the die's west edge on the north and south edges and in y from the die's
+south edge on the west and east edges.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - span (um)
+   * - north
+     - ``clk``, ``axi_clk``
+     - 2
+     - Metal2
+     - 1,647.74 to 1,656.58
+   * - north
+     - ``rst_n``, ``axi_rst_n``
+     - 2
+     - Metal4, Metal2
+     - 1,647.74 to 1,649.38
+   * - north
+     - ``s_axil_awprot``, ``s_axil_arprot``
+     - 6
+     - Metal2, Metal4
+     - 1,483.58 to 1,486.66
+   * - north
+     - ``s_axil_wstrb``
+     - 4
+     - Metal2, Metal4
+     - 1,649.18 to 1,656.58
+   * - north
+     - AXI4-Lite valid, ready and response pins
+     - 14
+     - Metal2, Metal4
+     - 1,650.62 to 1,662.34
+   * - north
+     - ``s_axil_awaddr``
+     - 12
+     - Metal2
+     - 1,663.58 to 1,679.62
+   * - north
+     - ``s_axil_araddr``
+     - 12
+     - Metal4
+     - 1,663.58 to 1,679.62
+   * - north
+     - ``s_axil_wdata``
+     - 32
+     - Metal2
+     - 1,680.86 to 1,725.70
+   * - north
+     - ``s_axil_rdata``
+     - 32
+     - Metal4
+     - 1,680.86 to 1,725.70
+   * - south
+     - ``scan_in``
+     - 16
+     - Metal2
+     - 1,483.58 to 1,505.38
+   * - south
+     - ``scan_en``
+     - 1
+     - Metal2
+     - 1,575.74 to 1,575.94
+   * - south
+     - ``scan_out``
+     - 16
+     - Metal2
+     - 1,703.90 to 1,725.70
+   * - south
+     - ``test_mode``
+     - 1
+     - Metal4
+     - 1,725.50 to 1,725.70
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_tag``
+     - 5
+     - Metal3
+     - 956.66 to 970.72
+   * - west
+     - ``in_data``
+     - 24
+     - Metal3
+     - 1,078.88 to 1,108.06
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_tag``
+     - 4
+     - Metal3
+     - 1,070.06 to 1,079.08
+   * - east
+     - ``out_data``
+     - 24
+     - Metal3
+     - 1,121.72 to 1,150.90
+
+In all there are 207 signal pins: 116 on the north edge, 34 on the south, 29
+on the west and 28 on the east. Buses keep their bit order along the edge. The
+supply pins are described in section 6.
 
 2 Clocks
 ========
 
-The chip supplies ``clk`` at 125 MHz and ``axi_clk`` divided from it by 2.
-The rising edges of the two clocks must arrive at the block's pins within
-100 ps of each other at every corner. The block's constraints add this
-tolerance to the uncertainty of every path between the two clocks, in both
-directions and for setup and hold, so the block's own sign-off covers it. The
-chip must check the tolerance at the pins, because the block's Liberty view
-does not show register-to-register paths between the domains.
+The chip supplies ``clk`` at 125 MHz and ``axi_clk`` divided from it by 2
+outside the block, with rising edges aligned, so that every rising edge of
+``axi_clk`` falls on a rising edge of ``clk``. Every path between the two
+clocks is synchronous and timed, and the block has no data synchronizer.
+
+The rising edges of the two clocks may reach the block's pins up to 100 ps
+apart. The block's constraints add this tolerance to the uncertainty of every
+path between the two clocks, in both directions, for setup and hold and in
+both modes, so the block's own sign-off covers it. The chip must make the
+matching check itself. Its clock tree must deliver the rising edges of both
+pins within 100 ps of each other at every corner, in functional use and in
+scan shift. This check cannot be left to the chip's timing of the views,
+because the Liberty views do not contain the register-to-register paths
+between the domains.
 
 .. list-table:: Clock budget at the pins
    :header-rows: 1
@@ -32,58 +154,461 @@ does not show register-to-register paths between the domains.
      - 8.0 ns
    * - ``axi_clk`` period
      - 16.0 ns, rising edges aligned with ``clk``
+   * - period of both clocks in scan shift
+     - 40.0 ns, in phase
    * - skew between the two pins
-     - 100 ps at most
+     - 100 ps at most, every corner, both modes
    * - setup uncertainty inside the block
      - 240 ps, 340 ps between the clocks
    * - hold uncertainty inside the block
      - 50 ps, 150 ps between the clocks
 
-In scan shift both pins are driven at 25 MHz in phase.
+Sign-off times three corners: slow (1.08 V, 125 °C), typical (1.20 V,
+25 °C) and fast (1.32 V, -40 °C).
+
+The port budgets of section 4 count from the mean clock arrival at the
+block's registers, not from the clock pins. Each budget is referred to the
+clock pin of one register whose arrival lies nearest the mean of the
+rising-edge flip-flops of its clock at every corner (SRAMs and clock gates
+are left out). The ``axi_clk`` tree has a trunk of buffers below its pin so
+that its mean arrival at the crossing registers matches that of ``clk``.
+The arrivals depend on the clock tree and are given below for layout r15,
+where the ECO revision has the same figures.
+
+.. list-table:: Clock arrival after the pin, layout r15
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - mean ``clk`` arrival at its 15,487 flops (15,495 in the ECO revision)
+     - 2.018 ns
+     - 0.949 ns
+   * - ``clk`` arrival, least to most
+     - 1.970 to 2.085 ns
+     - 0.885 to 1.023 ns
+   * - mean ``axi_clk`` arrival at its 354 flops
+     - 2.029 ns
+     - 0.918 ns
+   * - mean ``axi_clk`` less mean ``clk`` at the crossing registers
+     - +0.009 ns
+     - -0.004 ns
 
 3 Resets
 ========
 
-``rst_n`` and ``axi_rst_n`` are asynchronous to both clocks and may be
-asserted at any time. Each must be held low for at least 16 ``clk`` cycles.
-The block synchronizes both internally.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+active low, asynchronous to both clocks and may be asserted at any time. Each
+pin feeds a two-stage synchronizer in its own domain, whose internal reset
+asserts two cycles of that domain after the pin falls and releases two cycles
+after it rises. The behaviour of each reset alone and of both together is
+given in the interface specification, section 4.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - minimum low time
+     - after release
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles (128 ns)
+     - all 22 memories are cleared in 512 cycles, with ``in_ready`` at 0
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 8 ``axi_clk`` cycles (128 ns)
+     - AXI handshakes from the first ``axi_clk`` edge after the internal
+       release
+
+The minimum covers both synchronizers and two ``axi_clk`` cycles of the
+flag that each domain sees of the other's reset. With ``test_mode`` at 1 the
+reset pins bypass the synchronizers and reach the register clears directly.
+Both must therefore be held high while the chains shift.
 
 4 Port timing
 =============
 
-The port budgets count from the mean clock arrival at the block's port
-registers.
+Every port is timed against one clock at its external delay. For an input
+this is the latest arrival at the pin after the clock edge, and for an output
+the time that the chip's logic needs from the pin to the next edge. The
+budgets count from the mean clock arrival at the registers (section 2). At
+layout r15 a 2.8 ns input budget allows the input to arrive up to 2.8 ns
+after the edge reaches the mean register, which is 2.018 ns (slow) or
+0.949 ns (fast) after it reaches the ``clk`` pin. The minimum delay is 0.0 ns
+for every port in both modes. An input must not change before the edge has
+reached the block's registers, about one insertion delay after the clock pin,
+and the Liberty views show this as a hold requirement at the pin. The budgets
+are set in ``constraints/aec_func.sdc`` and ``constraints/aec_shift.sdc``.
 
 .. list-table:: Port budgets
    :header-rows: 1
 
-   * - group
+   * - ports
      - clock
-     - external delay, in and out
-   * - input stream
+     - functional mode
+     - scan shift
+   * - ``in_valid``, ``in_tag``, ``in_data``, ``in_ready``
      - ``clk``
      - 2.8 ns
-   * - output stream
+     - 16.0 ns
+   * - ``out_ready``, ``out_valid``, ``out_tag``, ``out_data``
      - ``clk``
      - 3.6 ns
-   * - AXI4-Lite
+     - 16.0 ns
+   * - ``s_axil_*``
      - ``axi_clk``
      - 8.8 ns
-   * - scan, in shift
-     - ``clk``, ``axi_clk``
-     - 16 ns
-   * - every other port
-     - its clock
-     - 40 % of the period
+     - 16.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 3.2 ns (40 % of the period)
+     - 16.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``axi_clk``
+     - 6.4 ns (40 % of the period)
+     - 16.0 ns
+   * - ``rst_n``
+     - ``clk``
+     - 3.2 ns to the synchronizer, no hold
+     - 16.0 ns
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 3.2 ns to the synchronizer, no hold
+     - 16.0 ns
 
-The ports are specified to be driven by a ``sg13g2_buf_4`` and loaded with
-10 fF.
+In scan shift every budget is 40 % of the 40 ns period. In functional mode
+the reset pins reach only the first stage of their synchronizers. Their
+3.2 ns bound holds the wire from the pin to that stage and counts from the
+clock's ideal edge rather than from the mean arrival, and hold is not
+checked because the resets are asynchronous.
 
-5 Power
+The budgets assume the drive and load below, at every port and in both
+modes.
+
+.. list-table:: Drive and load
+   :header-rows: 1
+
+   * - item
+     - value
+   * - driver of every input, the clock pins included
+     - ``sg13g2_buf_4``, output ``X``
+   * - load of every output
+     - 10 fF
+   * - transition on every net, the nets at the pins included
+     - 0.8 ns at most
+   * - fanout
+     - 8 at most
+   * - derates on cells and nets
+     - 0.95 early, 1.05 late
+
+The chip must keep the transition at each input pin within 0.8 ns and the
+load on each output within 10 fF, or time the ports again with its own drivers
+and loads on the netlist and SPEF views.
+
+5 Scan
+======
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbpq_1`` or
+``sg13g2_sdfrbpq_2``). The flops are stitched through their ``SCD`` inputs
+from ``scan_in[i]`` to ``scan_out[i]`` in 16 chains, and ``scan_en`` drives
+their ``SCE`` inputs. Chains 0 to 14 are on ``clk`` and chain 15 on
+``axi_clk``. No chain inverts its data between ``scan_in`` and ``scan_out``,
+and no chain ends on a synchronizer's first stage.
+
+The modes are set by two pins, both at 0 in functional use.
+
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - pin
+     - function
+     - functional use
+     - scan shift
+   * - ``scan_en``
+     - every flop loads its ``SCD`` input
+     - 0
+     - 1
+   * - ``test_mode``
+     - clock gates forced on, resets taken from the pins
+     - 0
+     - 1
+
+In scan shift both clock pins are driven at 25 MHz (40 ns) in phase, within
+the 100 ps of section 2. ``scan_en`` reaches every flop through a buffer tree
+of fanout 8 or less, and each scan input has its own buffer.
+
+The chains are stitched by location after global placement, and their
+lengths depend on the layout. The table gives them for layout r15, counted
+on the final DEF of each revision. In the ECO revision each of the eight new
+registers joins the chain just ahead of its band's ``adapt`` register, and
+all eight are on chain 3.
+
+.. list-table:: Chain lengths in flops, layout r15
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - base
+     - ECO revision
+   * - 0
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 1
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 2
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 3
+     - ``clk``
+     - 1,032
+     - 1,040
+   * - 4
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 5
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 6
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 7
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 8
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 9
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 10
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 11
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 12
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 13
+     - ``clk``
+     - 1,032
+     - 1,032
+   * - 14
+     - ``clk``
+     - 1,033
+     - 1,033
+   * - 15
+     - ``axi_clk``
+     - 354
+     - 354
+   * - all
+     -
+     - 15,841
+     - 15,849
+
+The longest chain sets the shift length, 1,033 cycles in the base revision
+and 1,040 in the ECO revision at layout r15.
+
+6 Power
 =======
 
-The grid ends in TopMetal1 straps that run north to south across the core.
-The chip connects them from TopMetal2 straps that cross them. The static
-drop limit of 3 % of the supply is judged with feed points where TopMetal2
-straps at a pitch of 200 um cross the TopMetal1 straps; a chip grid with
-coarser straps must budget its own drop against that figure.
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its grid, built by
+``flow/pdn.tcl``, ends in TopMetal1 straps that run north to south across the
+core. The chip feeds them from TopMetal2 straps that cross them, and the block
+puts nothing on TopMetal2.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - part
+     - layer
+     - width
+     - pitch and position
+   * - ring
+     - Metal5 and TopMetal1
+     - 5.0 um, 2.0 um apart
+     - 4.0 um outside the core
+   * - core straps, north to south
+     - TopMetal1
+     - 4.0 um
+     - 79.22 um, 39 straps of each net, ``VDD`` from x 99.20 to
+       3,109.56 um and ``VSS`` 39.61 um east of each ``VDD`` strap
+   * - row straps, east to west
+     - Metal5
+     - 1.8 um
+     - 30.24 um (eight rows), over the rows of the channels and the spine
+   * - delay line straps
+     - Metal5
+     - 2.0 um
+     - 20.0 um, over the two 256x32 SRAMs
+   * - rails
+     - Metal1
+     - 0.44 um
+     - every row of 3.78 um
+
+The 512x64 SRAMs connect to the TopMetal1 straps that cross their Metal4
+supply pins, and ``VDDARRAY!`` is tied to ``VDD``. The supply pins of the
+block are the 39 TopMetal1 straps of each net, which run from y 6.68 to
+2,004.28 um, and the ring's two TopMetal1 sides.
+
+Sign-off's static drop check feeds the grid at the points listed in
+``signoff/aec_power.toml``. There are 390 per net, on TopMetal1, ten on each
+strap at y 100 to 1,900 um in steps of 200 um, where chip TopMetal2 straps
+running east to west at a pitch of 200 um would cross the TopMetal1 straps.
+The file is written from the routed straps by ``scripts/power_sources.py``,
+and ``make power-sources-check`` fails when it no longer matches the layout.
+
+The limit is a static drop of 3 % of the supply per rail, from the chip's
+supply to the cells. The block's drop from the feed points and the chip's
+drop down to the feed points add, and they share the 3 %. The block takes
+1.0 % (12 mV) and leaves 2.0 % (24 mV) to the chip's TopMetal2 grid.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block share
+     - chip share
+     - block, base, r15
+     - block, ECO revision, r15
+   * - ``VDD``
+     - 3.0 %
+     - 1.0 % (12 mV)
+     - 2.0 % (24 mV)
+     - 1.95 mV (0.16 %)
+     - 1.95 mV (0.16 %)
+   * - ``VSS``
+     - 3.0 %
+     - 1.0 % (12 mV)
+     - 2.0 % (24 mV)
+     - 1.94 mV (0.16 %)
+     - 1.94 mV (0.16 %)
+
+The measured drops are worst cases from the feed points at 90.2 mW, the
+power at the typical corner with simulated switching activity (layout r15,
+both revisions). The chip must keep its own grid's static drop from its
+supply to the feed points within 2.0 % on each rail. A chip grid with
+TopMetal2 straps coarser than 200 um, or crossing the TopMetal1 straps at
+other places, feeds the block at other points, and the block's drop must then
+be checked again from those points.
+
+7 Hand-off views
+================
+
+Each revision's views are written from its final routed layout by one make
+target. The base revision's views come from ``make aec-views`` into
+``build/aec/views``, and the ECO revision's from ``make aec-eco-views`` into
+``build/aec_eco/views``. Both targets write the same set of files, and
+``source.txt`` in the folder names the layout that they were written from.
+
+.. list-table:: Views of each revision
+   :header-rows: 1
+
+   * - view
+     - file
+     - models
+   * - layout
+     - ``aec.gds``
+     - the final layout with the SRAMs merged in, without metal fill
+   * - abstract
+     - ``aec.lef``
+     - outline, signal and supply pins, obstructions
+   * - netlist
+     - ``aec.v``
+     - gate-level netlist of the routed layout, scan included
+   * - Liberty
+     - ``aec_slow.lib``, ``aec_typ.lib``, ``aec_fast.lib``
+     - timing model of the ports in functional mode at the slow, typical and
+       fast corners
+   * - SPEF
+     - ``aec_slow.spef``, ``aec_typ.spef``, ``aec_fast.spef``
+     - extracted parasitics, capacitance 1.12, 1.0 and 0.88 times nominal
+   * - SDC
+     - ``aec_func.sdc``
+     - functional mode, ``scan_en`` and ``test_mode`` at 0
+   * - SDC
+     - ``aec_shift.sdc``
+     - scan shift, ``scan_en`` and ``test_mode`` at 1
+
+The SDCs stand alone. Each mode's file is written from the constraints of
+section 4 with the three corners and their SPEF views loaded, and every port
+budget is resolved to a number against the clock pin of the register nearest
+the mean arrival at all three corners, which the file names outright. One
+file therefore serves every corner. The files source no other file and name
+no library, and the make target reads each back on the netlist and SPEF views
+at each corner alone and requires the same worst slack as the session that
+wrote it.
+
+The Liberty views are timing models of the routed layout with the SPEF of
+their corner, made with the layout's functional constraints and the scan
+enable left free. They are written without the constraints' driving cells,
+and the chip's timing applies its own drivers to the block's inputs. Their
+arcs include the clock insertion delay. The folder also holds
+``aec_model_slow.sdc``, ``aec_model_typ.sdc`` and ``aec_model_fast.sdc``, the
+constraints that the models were written with.
+
+Sign-off's DRC ran without the kit's extra rules and without density checks
+(README, section 1). The chip must check density over the block, which holds
+no fill.
+
+8 Differences between the revisions
+===================================
+
+The two revisions have the same ports, pins, pin layers, outline, SRAMs and
+supply grid, and the same register map. They differ only in the coefficient
+write enable ``aec_coef_wen`` (Sanderling-AEC ECO revision, section 2).
+The ECO revision adds a register ``held[k]`` per band that keeps the freeze
+flag of the previous pass start, and a band adapts only when neither its
+freeze flag nor ``held[k]`` is set. A band whose freeze flag clears therefore
+keeps its taps for one more pass before they change again. The hold-off flags
+cannot be read at the register interface, and ``STATUS.FREEZE`` shows the
+freeze flags as in the base revision.
+
+.. list-table:: Base and ECO revision
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO revision
+   * - band enable
+     - ``CTRL.ADAPT_EN and not freeze[k]``
+     - ``CTRL.ADAPT_EN and not freeze[k] and not held[k]``
+   * - first pass to update a band's taps after a freeze flag that gated
+       only the pass of hop ``n``
+     - hop ``n+1``
+     - hop ``n+2``
+   * - added registers
+     - none
+     - ``u_coef_wen.held[0]`` to ``u_coef_wen.held[7]``, ``clk``, core
+       reset, reset value 0
+   * - scan flops
+     - 15,841
+     - 15,849
+   * - chain 3, layout r15
+     - 1,032 flops
+     - 1,040 flops
+   * - other chains
+     - as in section 5
+     - the same as the base
+   * - views
+     - ``make aec-views``, ``build/aec/views``
+     - ``make aec-eco-views``, ``build/aec_eco/views``
+
+The clock arrivals, the supply drop and the port budgets of the two revisions
+are the same at layout r15. A core reset clears ``held`` with the other band
+state.
