@@ -425,7 +425,7 @@ aec-eco-equiv-bad: eco-src
 aec-eco-checks:
 	AEC_DEF=$(AEC_ECO_RESULTS)/6_final.def $(LAYPNR) -exit scripts/scan_chains.tcl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) aec-clock-report \
-	  AEC_RESULTS=$(AEC_ECO_RESULTS) AEC_CLOCK_STAGE=6_final
+	  AEC_FINAL_DIR=$(AEC_ECO_RESULTS) AEC_CLOCK_STAGE=6_final AEC_SPEF_DIR=$(AEC_SPEF_DIR)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift \
 	  AEC_SCAN_NETLIST=$(AEC_ECO_RESULTS)/6_final.v AEC_SCAN_DIR=$(AEC_ECO_BUILD)/scan_shift
 
