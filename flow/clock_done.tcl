@@ -160,6 +160,20 @@ proc ::clock_done::sram_buffer {block macro} {
   $block findInst [get_full_name $buffer]
 }
 
+# A buffer far from the tree net that it now hangs on goes beside that
+# net's driver, so that the long wire hangs on the buffer and not on the tree
+proc ::clock_done::near_driver {block buffer net} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$buffer findITerm A] getAvgXY] found bx by
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found dx dy
+    if {(abs($dx - $bx) + abs($dy - $by)) / double($dbu) > 100.0} {
+      $buffer setLocation [expr {round($dx)}] [expr {round($dy)}]
+    }
+  }
+}
+
 # The SRAM's buffer takes its input from the ungated tree net whose
 # arrival, with the wire to it and the buffer's own delay, comes closest to
 # the planned lead. A far net gets the buffer beside its driver, so that
@@ -202,9 +216,7 @@ proc ::clock_done::hang_srams {block buffers reach} {
     lassign $best miss net dx dy distance
     $input disconnect
     $input connect $net
-    if {$distance > 100.0} {
-      $buffer setLocation [expr {round($dx)}] [expr {round($dy)}]
-    }
+    near_driver $block $buffer $net
     incr moved
   }
   return $moved
@@ -282,13 +294,12 @@ foreach macro [$block getInsts] {
     estimate_parasitics -placement
     set least [tcl::mathfunc::min {*}[lmap corner $::clock_done::corners {::clock_done::lead $macro $corner}]]
     if {$least >= $::clock_done::least_lead} break
-    # The pin that moves: the input of the SRAM's own buffer, or its clock pin
-    set pin $clock
-    foreach iterm [[$clock getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match sram_clock* [[$iterm getInst] getName]]} {
-        set pin [[$iterm getInst] findITerm A]
-      }
-    }
+    # The input of the SRAM's own buffer moves, never the clock pin itself:
+    # at layout r16 an SRAM clock pin hung straight on an upper tree net was
+    # driven through 390 um of wire by a tree buffer, at 0.69 ns of slew
+    # against its limit of 0.595 ns.
+    set buffer [::clock_done::sram_buffer $block $macro]
+    set pin [$buffer findITerm A]
     set up [$pin getNet]
     for {set level 0} {$level < 4} {incr level} {
       set driver ""
@@ -307,6 +318,7 @@ foreach macro [$block getInsts] {
     if {$up eq "" || [::clock_done::fanout $up] >= $::clock_done::max_fanout} break
     $pin disconnect
     $pin connect $up
+    ::clock_done::near_driver $block $buffer $up
     utl::info FLW 965 [format "%s moved up to %s, least lead was %.3f ns" [$macro getName] [$up getName] $least]
   }
 }

@@ -252,12 +252,13 @@ for {set k 0} {$k < $::eco::bands} {incr k} {
   lassign [::eco::centre $adapt] x y
 
   # The gate before adapt[k] that reads freeze[k], found by the hang
-  # counter of band k behind it
+  # counter of band k behind it. Slew repair can put two inverters into
+  # that path (layout r17), so the search goes five gates deep.
   set gate   [[::eco::driver [[$adapt findITerm D] getNet]] getInst]
   set freeze {}
   foreach iterm [$gate getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
-    if {[::eco::reaches [$iterm getNet] "u_dtd.hang\[$k\]" 3]} {
+    if {[::eco::reaches [$iterm getNet] "u_dtd.hang\[$k\]" 5]} {
       lappend freeze $iterm
     }
   }
