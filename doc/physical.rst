@@ -122,31 +122,39 @@ fast corner's leads are smaller, since the tree's delay shrinks by more than
 half there. ``axi_clk`` has a trunk of nine or ten buffers below its pin, so
 that its mean arrival at the crossing registers matches that of ``clk``.
 
-.. list-table:: Clock figures at layout r15 (``scripts/clock_report.tcl`` on the final layout)
+.. list-table:: Clock figures at layout r17 (``scripts/clock_report.tcl`` with sign-off's parasitics)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
-   * - ``clk`` skew at the 15,487 flops
-     - 0.115 ns
-     - 0.138 ns
-   * - ``clk`` insertion delay, least to most
-     - 1.970 to 2.085 ns
-     - 0.885 to 1.023 ns
+   * - ``clk`` skew at the 15,487 flops, least to most arrival
+     - 0.372 ns
+     - 0.135 ns
+   * - ``clk`` insertion delay at the flops, least to most
+     - 2.343 to 2.715 ns
+     - 0.976 to 1.110 ns
    * - ``axi_clk`` skew at its 354 flops
-     - 0.011 ns
-     - 0.038 ns
+     - 0.021 ns
+     - 0.025 ns
    * - mean ``axi_clk`` less mean ``clk`` at the crossing registers
-     - +0.009 ns
-     - -0.004 ns
+     - -0.032 ns
+     - +0.021 ns
    * - SRAM lead over its read registers
-     - 0.131 to 0.577 ns, mean 0.252
-     - 0.049 to 0.309 ns, mean 0.116
+     - 0.117 to 0.695 ns
+     - 0.028 to 0.279 ns
+   * - worst transition at a clock pin, func and shift
+     - 0.364 ns
+     - 0.157 ns
 
-Ten of the 22 SRAMs lead by less than 150 ps or more than 250 ps at the
-slow corner, outside the planned window but never late (15 at layouts r11
-and r12, nine at r03).
+An SRAM that moves up the tree takes its own ``sg13g2_buf_8`` with it, and
+a buffer far from its new tree net stands beside that net's driver. At
+layout r16 one SRAM clock pin was hung straight on an upper tree net and
+driven through 390 um of wire by a tree buffer, at 0.69 ns of slew against
+its 0.595 ns limit. Thirteen SRAMs stay outside the planned window at r17,
+because the tree's levels are coarse and the moves that keep every SRAM
+ahead of its read registers at the fast corner add a buffer each. Their
+windows are derived from their slacks in section 9.
 
 The clock stage also keeps two sinks free on every leaf that clocks a
 register of ``aec_coef_wen``, for the ECO revision: a register of another
@@ -179,11 +187,17 @@ their adjusted capacity by one track each, all at the mouths of channels 2
 and 3 and under the TopMetal1 straps, where the stacked vias from the rails
 close most vertical tracks. At layout r15, 12 gcell edges stay over by 13
 tracks in all (19 by 20 at r11 and r12), each with free tracks left below
-the unadjusted capacity. The router's congestion report lists nine places:
-at the spine's south edge on both sides of channel 2 (x 1,476 to 1,483 and
-1,714 to 1,764 um) and in channel 3 (x 2,362 um), and one at the north
-mouth of channel 2 (x 1,721 to 1,735 um, y 1,202 um). The detailed router
-finished with no violation (``runs/r15_congestion.png``).
+the unadjusted capacity. The 0.8 ns transition limit added about 1,300 repair
+buffers, and at layout r17 25 gcell edges stay over by 26 tracks, mostly
+where the strips' short edges meet the spine and along the edges of
+channel 2 (``runs/r17_congestion.png``). The detailed router finished with
+no violation. Three attempts to clear the overflow are recorded in
+``runs/r16_r17_closure.rst``. Holding the double-talk unit in the spine of
+columns 1 to 3 left global placement unconverged, because that spine is
+already 65 % full and the unit's 4,000 registers need about 220,000 um2.
+A density cap at the north mouth of channel 2, and both mouth caps held in
+global placement only, cleared channel 2 north but moved the overflow into
+the spine below the synthesis delay line (45 and 35 edges).
 
 The placement blockage that caps density at 40 % over the last 100 um of
 channel 2 south holds in global placement only: the legalizer takes it as
@@ -226,3 +240,130 @@ leaves on the final layout.
 
 At r15 the unit's registers stand just west of the box, and its region
 reaches 6 um into it.
+
+9 SRAM clock lead windows
+=========================
+
+The plan gives every SRAM a clock lead of 150 to 250 ps over its read
+registers at the slow corner. A larger lead moves slack from the setup at
+the SRAM's inputs and the read registers' hold to the read registers' setup
+and the hold at the SRAM's inputs, ps for ps. The clock report measures
+these four slacks per SRAM at slow and fast and gives the range of lead in
+which all four keep 50 ps. Where the plan's window misses an SRAM, its own
+window is that range at layout r17, the same in both revisions to within
+1 ps, rounded inward to 10 ps and never under the tree's least lead of
+50 ps. The windows stand in ``flow/sram_lead_windows.tcl``, and the clock
+report judges each SRAM against its own window or else the plan.
+
+The table gives the figures at the slow corner from sign-off's parasitics
+(layout r17). Bank 4 of lane 1 lies in the plan with extracted wires but
+at 0.110 ns with the placement estimate that CI uses, so it has a window
+of its own as well.
+
+.. list-table:: SRAMs with their own window, layout r17, slow corner (ns)
+   :header-rows: 1
+
+   * - SRAM
+     - lead
+     - read setup
+     - input setup
+     - input hold
+     - window
+   * - lane 0 bank 0
+     - 0.125
+     - 0.594
+     - 1.232
+     - 0.820
+     - 0.05 to 1.30
+   * - lane 0 bank 1
+     - 0.604
+     - 1.033
+     - 0.846
+     - 0.891
+     - 0.05 to 1.40
+   * - lane 0 bank 2
+     - 0.646
+     - 1.106
+     - 1.361
+     - 1.132
+     - 0.05 to 1.95
+   * - lane 0 bank 3
+     - 0.695
+     - 1.145
+     - 1.324
+     - 1.000
+     - 0.05 to 1.96
+   * - lane 0 bank 4
+     - 0.267
+     - 0.705
+     - 1.566
+     - 0.772
+     - 0.05 to 1.78
+   * - lane 1 bank 0
+     - 0.567
+     - 1.045
+     - 0.734
+     - 0.343
+     - 0.28 to 1.25
+   * - lane 1 bank 2
+     - 0.630
+     - 1.114
+     - 1.204
+     - 0.238
+     - 0.45 to 1.78
+   * - lane 1 bank 3
+     - 0.443
+     - 0.902
+     - 0.955
+     - 0.288
+     - 0.21 to 1.34
+   * - lane 1 bank 4
+     - 0.155
+     - 0.592
+     - 0.974
+     - 0.423
+     - 0.05 to 1.07
+   * - lane 1 bank 5
+     - 0.117
+     - 0.597
+     - 0.948
+     - 0.481
+     - 0.05 to 1.01
+   * - analysis delay line
+     - 0.492
+     - 2.282
+     - 2.038
+     - 0.507
+     - 0.08 to 1.70
+   * - history bank 0
+     - 0.367
+     - 0.911
+     - 1.494
+     - 0.383
+     - 0.10 to 1.81
+   * - history bank 2
+     - 0.402
+     - 0.876
+     - 1.939
+     - 0.404
+     - 0.08 to 2.13
+   * - history bank 3
+     - 0.275
+     - 0.759
+     - 1.533
+     - 0.293
+     - 0.06 to 1.75
+   * - synthesis delay line
+     - 0.507
+     - 2.282
+     - 2.010
+     - 0.654
+     - 0.05 to 1.69
+
+The read registers' hold keeps over 4 ns at slow and 1.5 ns at fast for
+every SRAM, so it bounds no window. The lower bounds of lane 1's banks 0, 2
+and 3 come from the hold at their inputs at the fast corner (0.176, 0.100
+and 0.132 ns). The fast corner's range is intersected with the slow one as
+it stands, although a change in the tree moves the fast lead by about half
+as much, so a window is a guard on the layout and not the timing proof;
+sign-off times every path at both corners.
