@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check layout-checks ci signoff clean
+.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check layout-checks antenna-check antenna-check-eco antenna-check-bad ci signoff clean
 
 all: lint bench
 
@@ -78,6 +78,37 @@ check-floorplan: aec-floorplan-check aec-floorplan-check-bad
 picture: aec-place-picture
 
 # ----------------------------------------------------------------------------
+# Antenna check
+# ----------------------------------------------------------------------------
+
+# The layout's own antenna check does not see the SRAM pins, and the kit's
+# deck takes a diode that only a higher metal joins, so the GDS is checked
+# again with a stricter copy of that deck.
+ANTENNA_OUT     ?= $(BUILD)/antenna
+ANTENNA_THREADS ?= 2
+ANTENNA_TIMEOUT ?= 7200
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+ANTENNA_CHECK    = $(PYTHON) scripts/antenna_check.py --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+antenna-check:
+	$(ANTENNA_CHECK) $(AEC_BUILD)/final/aec.gds $(ANTENNA_OUT)/aec
+
+antenna-check-eco:
+	$(ANTENNA_CHECK) $(AEC_ECO_BUILD)/final/aec.gds $(ANTENNA_OUT)/aec_eco
+
+# Exit code 1 is the expected verdict; 2 means the check itself broke.
+antenna-check-bad:
+	mkdir -p $(ANTENNA_OUT)/bad
+	$(KLAYOUT_PYTHON) tests/cases/antenna_bad.py $(ANTENNA_OUT)/bad/antenna_bad.gds antenna_bad
+	@rc=0; $(ANTENNA_CHECK) --top antenna_bad $(ANTENNA_OUT)/bad/antenna_bad.gds $(ANTENNA_OUT)/bad \
+	    > $(ANTENNA_OUT)/bad/summary.log || rc=$$?; cat $(ANTENNA_OUT)/bad/summary.log; \
+	  if [ $$rc -ne 1 ]; then echo "antenna check gave $$rc on a gate with long unprotected wires"; exit 1; fi
+	grep -E '^Ant\.b +Metal5-TopMetal2 +FAIL .* at \(0\.715, ' $(ANTENNA_OUT)/bad/summary.log
+	grep -E '^Ant\.b +Metal3-TopMetal2 +FAIL .* at \(20\.715, ' $(ANTENNA_OUT)/bad/summary.log
+	grep -E '^Ant\.b +Metal2-TopMetal2 +allowed .* at \(100\.715, ' $(ANTENNA_OUT)/bad/summary.log
+	! grep -E ' at \(140\.715, ' $(ANTENNA_OUT)/bad/summary.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -103,7 +134,7 @@ layout-checks: power-sources-check
 	$(MAKE) --no-print-directory aec-floorplan-check aec-floorplan-check-bad
 	$(MAKE) --no-print-directory aec-scan-check aec-scan-check-bad
 	$(MAKE) --no-print-directory aec-clock-report AEC_CLOCK_STAGE=6_final
-	$(MAKE) --no-print-directory aec-clock-report-bad
+	$(MAKE) --no-print-directory aec-clock-report-bad aec-clock-slew-bad aec-clock-window-bad
 	$(PYTHON) scripts/route_gate.py $(AEC_REPAIR_REPORTS)/6_finish.rpt signoff/pending \
 	  $(AEC_REPORTS)/5_route_drc.rpt $(AEC_REPAIR_REPORTS)/6_0_route_repair_drc.rpt
 	if $(PYTHON) flow/scale_spef.py tests/cases/scale_spef_bad.spef 1.12 $(BUILD)/scale_spef_bad.spef \
@@ -116,18 +147,20 @@ layout-checks: power-sources-check
 	  echo "route gate passed a layout with router violations"; exit 1; \
 	fi
 
-ci: function-checks aec-layout layout-checks xprop xprop-bad scan-shift scan-shift-bad \
+ci: function-checks aec-layout layout-checks antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
     aec-equiv aec-equiv-bad aec-eco-synth aec-eco-layout aec-eco-equiv
 
 # Both revisions: the base, then the ECO on the base's routed layout. Every
 # step runs even after one fails, and the target fails if any did.
 SIGNOFF_STEPS = "signoff run signoff/aec.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec" \
-                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad" \
-                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views" \
+                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
+                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
+                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad" \
                 "$(MAKE) --no-print-directory aec-eco-room" \
                 "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
                 "signoff run signoff/aec_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
-                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views"
+                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \
+                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics"
 
 signoff: aec-layout
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
