@@ -200,3 +200,57 @@ sign-off run (``runs/r06_r15_freeze.rst``).
    * - DR-12
      - Sign-off's grid and macro checks pass with the Metal5 macro grids.
      - none
+
+4 Closure findings
+==================
+
+A reading of the constraints, floorplan, congestion map and run records
+after layout r15 found the items below. Each was taken at its cause on the
+frozen RTL, and the closing layout is r17 with its ECO revision
+(``runs/r16_r17_closure.rst``).
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 8 34 26 32
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - CL-01
+     - No SDC set a transition limit, so the library's 2.51 ns bound: layout
+       r15 had 7,154 data pins over 0.8 ns at the slow corner, the worst
+       2.13 ns.
+     - Both mode SDCs limit every net to 0.8 ns, and the flow repairs to
+       it at placement, after the tree and on the routed layout.
+     - sign-off ``sdc`` (``max_slew_ns``) and ``electrical``; the clock
+       report's slew of every clock pin at three corners in both modes;
+       r17: worst data transition 0.679 ns at slow
+   * - CL-02
+     - Global routing left 12 gcell edges over their adjusted capacity at
+       r15 (DR-07), 25 at r17 after the slew repair's buffers.
+     - Three attempts at global route missed (the double-talk unit in the
+       spine, a cap at the north mouth of channel 2, both caps in global
+       placement only); the overflow stays listed.
+     - ``route_overflow`` in ``signoff/pending``; the router's count and
+       congestion map of each run. DR-07 stays open.
+   * - CL-03
+     - Ten of 22 SRAMs led their read registers by less or more than the
+       planned 150 to 250 ps at r15, 13 at r17, and an SRAM moved up the
+       tree had 0.69 ns of clock slew at r16.
+     - An SRAM that moves up the tree takes its own buffer; each SRAM
+       outside the plan is held to a window derived from its four slacks.
+     - clock report with sign-off's parasitics and with placement
+       estimates; ``doc/physical.rst``, section 9
+   * - CL-04
+     - The SRAMs' abstract has no antenna values, and the kit's deck counts
+       a diode that only a higher metal joins.
+     - Diodes at every SRAM input and every gate that an SRAM output
+       drives (since r03); a strict copy of the deck checks the GDS.
+     - ``make antenna-check`` and ``antenna-check-eco``, with its failing
+       case ``antenna-check-bad``: no marker on r15 or r17
+   * - CL-05
+     - The kit's extra DRC rules had never run.
+     - Run once through the sign-off command on r15's base GDS.
+     - ``signoff/aec_drc_extra.toml``: passed on r15 in 2 h 56 min; not
+       run on r17
