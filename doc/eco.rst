@@ -245,39 +245,44 @@ moved cells.
 5.2 Results
 -----------
 
-The figures below come from layout r15 (``make aec-layout`` at commit
-fd65523) and its ECO (``make aec-eco-layout`` at commit 766cf4d); the
-record is ``runs/r06_r15_freeze.rst``.
+The figures below come from the closing layout r17 (``make aec-layout`` at
+commit d767bd8) and its ECO (``make aec-eco-layout`` at the same commit);
+the record is ``runs/r16_r17_closure.rst``.
 
-.. list-table:: ECO on layout r15
+.. list-table:: ECO on layout r17
    :header-rows: 1
 
    * - figure
      - value
    * - cells added
-     - 26: 8 registers, 8 multiplexers, 8 OR gates, 1 buffer on ``load``
-       and 1 buffer on the full scan enable net of ``adapt[4]``
+     - 25: 8 registers, 8 multiplexers, 8 OR gates and 1 buffer on ``load``
    * - cells moved
      - 0 (every other cell locked)
    * - nets routed again
-     - 59
+     - 62
    * - router violations after the ECO
      - 0
    * - flow worst setup slack, slow corner
-     - +0.52 ns, as in the base
+     - +0.49 ns, as in the base
    * - clock leaves of the new registers
-     - seven leaves, none over 8 sinks; two of the eight registers are on
-       the two leaves of ``aec_coef_wen``, the others on leaves nearby
+     - eight leaves (``clknet_leaf_`` 362, 370 to 372, 376, 377, 379 and
+       380), none over 8 sinks
    * - registers, scan
-     - 15,849 on 16 chains; chain 3 holds 1,040; scan shift through all 16
+     - 15,849 on 16 chains; chain 2 holds 1,041; scan shift through all 16
        passed (``make aec-eco-checks``)
    * - equivalence with the patched RTL
-     - the equivalence check exit 0, EQUIVALENT; a copy with one gate changed gives
-       NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
+     - the equivalence check exit 0, EQUIVALENT; a copy with one gate
+       changed gives NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
        ``aec-eco-equiv-bad``)
-   * - clock figures
-     - as in the base: ``clk`` skew 0.115 ns slow, 0.138 ns fast; crossing
-       means +0.009 ns slow, -0.004 ns fast
+   * - worst path into ``adapt[k]``, slow corner
+     - +3.882 ns, from +4.025 ns in the base (``doc/limiting_paths.rst``)
+   * - strict antenna check of the GDS
+     - no marker (``make antenna-check-eco``)
+
+Slew repair at r17 put two inverters between band 0's hang counter and the
+gate ahead of ``adapt[0]``, so the script's search for the freeze input
+goes five gates deep. At r15 the same script added 26 cells, the extra one
+a buffer on a full scan enable net, and routed 59 nets again.
 
 On layouts r11 and r12 the same script added 25 cells (no scan enable
 buffer) and routed 58 nets again; on r11 its sign-off run missed setup by

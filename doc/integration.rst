@@ -172,27 +172,28 @@ clock pin of one register whose arrival lies nearest the mean of the
 rising-edge flip-flops of its clock at every corner (SRAMs and clock gates
 are left out). The ``axi_clk`` tree has a trunk of buffers below its pin so
 that its mean arrival at the crossing registers matches that of ``clk``.
-The arrivals depend on the clock tree and are given below for layout r15,
-where the ECO revision has the same figures.
+The arrivals depend on the clock tree and are given below for layout r17,
+where the ECO revision has the same figures (sign-off's figures and the
+clock report, both with extracted parasitics).
 
-.. list-table:: Clock arrival after the pin, layout r15
+.. list-table:: Clock arrival after the pin, layout r17
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - mean ``clk`` arrival at its 15,487 flops (15,495 in the ECO revision)
-     - 2.018 ns
-     - 0.949 ns
+     - 2.484 ns
+     - 1.048 ns
    * - ``clk`` arrival, least to most
-     - 1.970 to 2.085 ns
-     - 0.885 to 1.023 ns
+     - 2.343 to 2.715 ns
+     - 0.976 to 1.110 ns
    * - mean ``axi_clk`` arrival at its 354 flops
-     - 2.029 ns
-     - 0.918 ns
+     - 2.455 ns
+     - 1.066 ns
    * - mean ``axi_clk`` less mean ``clk`` at the crossing registers
-     - +0.009 ns
-     - -0.004 ns
+     - -0.032 ns
+     - +0.021 ns
 
 3 Resets
 ========
@@ -233,9 +234,9 @@ Every port is timed against one clock at its external delay. For an input
 this is the latest arrival at the pin after the clock edge, and for an output
 the time that the chip's logic needs from the pin to the next edge. The
 budgets count from the mean clock arrival at the registers (section 2). At
-layout r15 a 2.8 ns input budget allows the input to arrive up to 2.8 ns
-after the edge reaches the mean register, which is 2.018 ns (slow) or
-0.949 ns (fast) after it reaches the ``clk`` pin. The minimum delay is 0.0 ns
+layout r17 a 2.8 ns input budget allows the input to arrive up to 2.8 ns
+after the edge reaches the mean register, which is 2.484 ns (slow) or
+1.048 ns (fast) after it reaches the ``clk`` pin. The minimum delay is 0.0 ns
 for every port in both modes. An input must not change before the edge has
 reached the block's registers, about one insertion delay after the clock pin,
 and the Liberty views show this as a hold requirement at the pin. The budgets
@@ -339,12 +340,12 @@ the 100 ps of section 2. ``scan_en`` reaches every flop through a buffer tree
 of fanout 8 or less, and each scan input has its own buffer.
 
 The chains are stitched by location after global placement, and their
-lengths depend on the layout. The table gives them for layout r15, counted
+lengths depend on the layout. The table gives them for layout r17, counted
 on the final DEF of each revision. In the ECO revision each of the eight new
 registers joins the chain just ahead of its band's ``adapt`` register, and
-all eight are on chain 3.
+all eight are on chain 2 (on chain 3 at layout r15).
 
-.. list-table:: Chain lengths in flops, layout r15
+.. list-table:: Chain lengths in flops, layout r17
    :header-rows: 1
 
    * - chain
@@ -362,11 +363,11 @@ all eight are on chain 3.
    * - 2
      - ``clk``
      - 1,033
-     - 1,033
+     - 1,041
    * - 3
      - ``clk``
      - 1,032
-     - 1,040
+     - 1,032
    * - 4
      - ``clk``
      - 1,033
@@ -421,7 +422,7 @@ all eight are on chain 3.
      - 15,849
 
 The longest chain sets the shift length, 1,033 cycles in the base revision
-and 1,040 in the ECO revision at layout r15.
+and 1,041 in the ECO revision at layout r17.
 
 6 Power
 =======
@@ -599,9 +600,9 @@ freeze flags as in the base revision.
    * - scan flops
      - 15,841
      - 15,849
-   * - chain 3, layout r15
-     - 1,032 flops
-     - 1,040 flops
+   * - chain 2, layout r17
+     - 1,033 flops
+     - 1,041 flops
    * - other chains
      - as in section 5
      - the same as the base
@@ -610,5 +611,6 @@ freeze flags as in the base revision.
      - ``make aec-eco-views``, ``build/aec_eco/views``
 
 The clock arrivals, the supply drop and the port budgets of the two revisions
-are the same at layout r15. A core reset clears ``held`` with the other band
+are the same at layout r17; the port slacks differ by 36 ps at most
+(``out_data`` at the fast corner, ``doc/limiting_paths.rst``). A core reset clears ``held`` with the other band
 state.
