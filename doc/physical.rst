@@ -237,9 +237,16 @@ leaves on the final layout.
      - 44.2 % (47.4 % outside the box, 16.3 % in it)
      - 6, 6
      - passed
+   * - r17, as r15, with the 0.8 ns transition limit
+     - 66.7 %, the unit in the spine of column 1
+     - 6, 6, 6
+     - failed on density
 
 At r15 the unit's registers stand just west of the box, and its region
-reaches 6 um into it.
+reaches 6 um into it. At r17 global placement put the unit 350 um further west, in the
+spine of column 1 (x 1,058 to 1,135 um), where the cap does not reach; the
+ECO still placed its 25 cells with none moved and routed them with no
+violation. The miss stands in ``signoff/pending`` as ``eco_room``.
 
 9 SRAM clock lead windows
 =========================
