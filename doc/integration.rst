@@ -485,23 +485,23 @@ drop down to the feed points add, and they share the 3 %. The block takes
      - limit
      - block share
      - chip share
-     - block, base, r15
-     - block, ECO revision, r15
+     - block, base, r17
+     - block, ECO revision, r17
    * - ``VDD``
      - 3.0 %
      - 1.0 % (12 mV)
      - 2.0 % (24 mV)
-     - 1.95 mV (0.16 %)
-     - 1.95 mV (0.16 %)
+     - 2.38 mV (0.20 %)
+     - 2.38 mV (0.20 %)
    * - ``VSS``
      - 3.0 %
      - 1.0 % (12 mV)
      - 2.0 % (24 mV)
-     - 1.94 mV (0.16 %)
-     - 1.94 mV (0.16 %)
+     - 2.02 mV (0.17 %)
+     - 2.02 mV (0.17 %)
 
-The measured drops are worst cases from the feed points at 90.2 mW, the
-power at the typical corner with simulated switching activity (layout r15,
+The measured drops are worst cases from the feed points at 91.9 mW, the
+power at the typical corner with simulated switching activity (layout r17,
 both revisions). The chip must keep its own grid's static drop from its
 supply to the feed points within 2.0 % on each rail. A chip grid with
 TopMetal2 straps coarser than 200 um, or crossing the TopMetal1 straps at

@@ -174,6 +174,57 @@ ideal.
      - 0
      - 98,942 (synthesis)
      - 1.89 after the flop swap
+   * - r16
+     - a4b99f2
+     - routed, repaired, streamed; 0.8 ns transition limit
+     - +0.21 (flow)
+     - 0.00 (flow)
+     - met (flow)
+     - 31 tracks on 29 edges
+     - 0
+     - not counted
+     - not measured
+   * - a1
+     - a4b99f2 and a region script
+     - global route; double-talk unit held in the spine
+     - not timed
+     - not timed
+     - not timed
+     - 124,247 tracks on 45,357 edges
+     - not routed
+     - as r16
+     - not measured
+   * - a2
+     - a4b99f2 and a cap
+     - global route; density cap at the north mouth of channel 2
+     - not timed
+     - not timed
+     - not timed
+     - 48 tracks on 45 edges
+     - not routed
+     - as r16
+     - not measured
+   * - a3
+     - a4b99f2 and the caps' release
+     - global route; both mouth caps in global placement only
+     - not timed
+     - not timed
+     - not timed
+     - 37 tracks on 35 edges
+     - not routed
+     - as r16
+     - not measured
+   * - r17
+     - d767bd8
+     - routed, repaired, streamed; closing layout
+     - +0.342 (sign-off)
+     - 0.00 (sign-off)
+     - +0.059 fast, both modes (sign-off)
+     - 26 tracks on 25 edges
+     - 0
+     - 129,516 placed, fill aside
+     - not measured
 
 Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
 and has no row.
+Runs r16, a1 to a3 and r17 are recorded in ``r16_r17_closure.rst``.
