@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check layout-checks antenna-check antenna-check-eco antenna-check-bad ci signoff clean
+.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks antenna-check antenna-check-eco antenna-check-bad ci signoff clean
 
 all: lint bench
 
@@ -118,7 +118,12 @@ early: aec-place
 	signoff run signoff/aec.toml --early $(AEC_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 function-checks:
-	signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/aec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+# The outline's goal needs the layout's die area, so the goals are judged
+# once the layout is built
+goals-check:
+	signoff run signoff/aec.toml --only design,bench,placement,goals -j $(THREADS) --out $(SIGNOFF_OUT)/goals
 
 # The drop check's feed points are generated from the routed straps and
 # committed; a layout whose straps moved must come with a new file.
@@ -147,7 +152,7 @@ layout-checks: power-sources-check
 	  echo "route gate passed a layout with router violations"; exit 1; \
 	fi
 
-ci: function-checks aec-layout layout-checks antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
+ci: function-checks aec-layout goals-check layout-checks antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
     aec-equiv aec-equiv-bad aec-eco-synth aec-eco-layout aec-eco-equiv
 
 # Both revisions: the base, then the ECO on the base's routed layout. Every
