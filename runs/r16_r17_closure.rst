@@ -250,3 +250,16 @@ does above 10,000 cells::
 The ECO revision's release run and a ``make signoff`` from a clean checkout
 were not made; each takes about an hour or more, and they did not fit
 after the closing layout.
+
+7 Clean clone
+=============
+
+A clean clone of commit 41cf3b9, with an empty home folder, ran the CI
+targets that follow the function checks (layout, goals, layout checks,
+antenna, four-state and scan-shift checks with their failing cases, the
+equivalence of both revisions and the ECO's layout) in 15 min 43 s, and
+all passed. Its final DEF is the
+same byte for byte as r17's (md5 prefix ebc8047218bf). The function checks
+had passed in the clean clone of commit bee3ba6 before; that run failed
+only on the goals, which then needed a layout, and ``goals-check`` now
+judges them after it.
