@@ -16,6 +16,28 @@ namespace eval ::aec_plan {
   variable side_gap      2.5
   variable manufacturing 0.005
 
+  # Gap between any two macros. The kit's SRAMs draw their NWell up to
+  # their outline on every edge that another macro can face, Metal3 up to
+  # it and Metal1 and Metal2 within 0.11 um of it. Two macros that abut
+  # therefore join their wells and bring their metals closer than the
+  # rules allow: at layout r15 the kit's decks marked NW.a (0.62 um) at
+  # the delay lines' top corners, NW.b1 (1.8 um) and Mn.b (0.21 um) along
+  # every abutment. The gap clears the largest of the kit's rules that
+  # apply between shapes of two macros, counted in full from each outline.
+  # Between two strips it is rounded up to twice the site width (0.48 um),
+  # so that each strip moves by whole sites and tracks. Above a delay line
+  # it is rounded up to the row height (3.78 um): a line moved by 2.1 um
+  # (five tracks) at the first try (layout r18a) sat 0.16 um under a
+  # Metal1 rail, and the router left ten spacing violations and a short at
+  # two of its pins; a whole row keeps its pins where they were against
+  # the rails and the tracks.
+  variable macro_rules {
+    NW.b1 1.8  NW.a 0.62  NW.b 0.62  PWB.c 0.62  Act.b 0.21  Gat.b 0.18
+    Cnt.b 0.18  M1.b 0.18  Mn.b 0.21  V1.b 0.22  Vn.b 0.22
+  }
+  variable pitch_x 0.48
+  variable pitch_y 3.78
+
   # 512x64 strip upright (LEF 784.48 x 191.34 turned), 256x32 as drawn
   variable strip_master  RM_IHPSG13_1P_512x64_c2_bm_bist
   variable strip_width   191.34
@@ -80,6 +102,28 @@ namespace eval ::aec_plan {
   variable spine_y0      [expr {$core_y0 + $strip_height}]
   variable spine_y1      [expr {$spine_y0 + $spine_height}]
 
+  # Largest rule between two macros, and the gaps that clear it
+  proc macro_rule {} {
+    variable macro_rules
+    set rule ""
+    set value 0.0
+    foreach {name space} $macro_rules {
+      if {$space > $value} {
+        lassign [list $name $space] rule value
+      }
+    }
+    list $rule $value
+  }
+  proc pitch_ceil {value pitch} {
+    expr {ceil($value / $pitch - 1e-9) * $pitch}
+  }
+  # Strips stand back from each column edge by half the gap, so that two
+  # columns' strips are a full gap apart; a delay line stands a gap below
+  # the north tier
+  variable strip_inset   [expr {[pitch_ceil [lindex [macro_rule] 1] [expr {2 * $pitch_x}]] / 2}]
+  variable strip_gap     [expr {2 * $strip_inset}]
+  variable line_gap      [pitch_ceil [lindex [macro_rule] 1] $pitch_y]
+
   proc snap {value} {
     variable manufacturing
     expr {round($value / $manufacturing) * $manufacturing}
@@ -108,8 +152,9 @@ namespace eval ::aec_plan {
   proc channel_range {column} {
     variable strip_width
     variable channel_width
-    set x0 [snap [expr {[column_x0 $column] + $strip_width}]]
-    list $x0 [snap [expr {$x0 + $channel_width}]]
+    variable strip_inset
+    set x0 [snap [expr {[column_x0 $column] + $strip_inset + $strip_width}]]
+    list $x0 [snap [expr {$x0 + $channel_width - 2 * $strip_inset}]]
   }
 
   # Column and slot bank {column bank} of a unit's strip, or "" where the
@@ -150,9 +195,10 @@ namespace eval ::aec_plan {
     variable channel_width
     variable core_y0
     variable spine_y1
-    set x [column_x0 $column]
+    variable strip_inset
+    set x [snap [expr {[column_x0 $column] + $strip_inset}]]
     if {$bank % 2} {
-      set x [snap [expr {$x + $strip_width + $channel_width}]]
+      set x [snap [expr {[column_x0 $column] + $strip_width + $channel_width - $strip_inset}]]
       set orientation R270
       set side west
     } else {
@@ -163,14 +209,15 @@ namespace eval ::aec_plan {
     list $x [snap $y] $orientation $side
   }
 
-  # Delay line slot: centred on a column boundary, against the north tier,
-  # pins facing south into the spine
+  # Delay line slot: centred on a column boundary, a macro gap below the
+  # north tier, pins facing south into the spine
   proc line_slot {boundary} {
     variable line_width
     variable line_height
     variable spine_y1
+    variable line_gap
     set x [snap [expr {[column_x0 $boundary] - $line_width / 2}]]
-    set y [snap [expr {$spine_y1 - $line_height}]]
+    set y [snap [expr {$spine_y1 - $line_gap - $line_height}]]
     list $x $y R0 south
   }
 
@@ -256,8 +303,9 @@ namespace eval ::aec_plan {
     variable pin_halo
     variable side_gap
     variable end_gap
+    variable strip_inset
     set core_width [expr {$columns * (2 * $strip_width + $channel)}]
-    set channels   [expr {2 * $columns * $strip_height * ($channel - 2 * $pin_halo)}]
+    set channels   [expr {2 * $columns * $strip_height * ($channel - 2 * $strip_inset - 2 * $pin_halo)}]
     set spines     [expr {$core_width * $spine}]
     set ends       [expr {2 * $core_width * $end_gap}]
     set lines      [expr {[dict size $line_units] * ($line_width + 2 * $side_gap) * ($line_height + $pin_halo)}]
@@ -309,6 +357,10 @@ if {[info exists argv0] && [file tail $argv0] eq "floorplan.tcl"} {
   switch -- [lindex $argv 0] {
     die     { puts [::aec_plan::die_area] }
     core    { puts [::aec_plan::core_area] }
+    gaps    {
+      puts [format "rule %s %.3f strip_gap %.3f line_gap %.3f" {*}[::aec_plan::macro_rule] \
+              $::aec_plan::strip_gap $::aec_plan::line_gap]
+    }
     fit {
       lassign [lrange $argv 1 end] cell_area utilization
       if {$utilization eq ""} {
@@ -320,7 +372,7 @@ if {[info exists argv0] && [file tail $argv0] eq "floorplan.tcl"} {
       puts [format "channel_width %.3f spine_height %.3f die %.3f x %.3f" $channel $spine $width $height]
     }
     default {
-      puts stderr "usage: tclsh floorplan.tcl die|core|fit CELL_AREA_UM2 \[UTILIZATION\]"
+      puts stderr "usage: tclsh floorplan.tcl die|core|gaps|fit CELL_AREA_UM2 \[UTILIZATION\]"
       exit 1
     }
   }

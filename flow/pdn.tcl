@@ -46,10 +46,11 @@ set tm1_width 4.0
 set tm1_pitch [expr {2 * [::aec_plan::snap [expr {$::aec_plan::column_width / 16}]]}]
 set half      [expr {$tm1_width / 2 + 0.5}]
 
-set west_band [list [expr {$::aec_plan::strip_width - $periphery + $half}] \
-                    [expr {$::aec_plan::strip_width - $half}]]
-set east_band [list [expr {$::aec_plan::strip_width + $::aec_plan::channel_width + $half}] \
-                    [expr {$::aec_plan::strip_width + $::aec_plan::channel_width + $periphery - $half}]]
+set inset $::aec_plan::strip_inset
+set west_band [list [expr {$inset + $::aec_plan::strip_width - $periphery + $half}] \
+                    [expr {$inset + $::aec_plan::strip_width - $half}]]
+set east_band [list [expr {$::aec_plan::strip_width + $::aec_plan::channel_width - $inset + $half}] \
+                    [expr {$::aec_plan::strip_width + $::aec_plan::channel_width - $inset + $periphery - $half}]]
 set steps [expr {round(([lindex $east_band 0] - [lindex $west_band 0]) / $tm1_pitch)}]
 set low   [expr {max([lindex $west_band 0], [lindex $east_band 0] - $steps * $tm1_pitch)}]
 set high  [expr {min([lindex $west_band 1], [lindex $east_band 1] - $steps * $tm1_pitch)}]

@@ -9,7 +9,21 @@ source [file join [file dirname [info script]] floorplan.tcl]
 # every placer however it reads instance halos.
 cut_rows -halo_width_x 0 -halo_width_y 0
 
+# The macro gaps leave row pieces of a few sites between two strips and
+# between a strip and the core's edge. A filler there would put its n-well
+# inside the gap that keeps the macros' wells apart, so pieces narrower
+# than any channel or spine row are taken out.
 set block [ord::get_db_block]
+set narrow_row 10.0
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < round($narrow_row * [$block getDbUnitsPerMicron])} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 912 "removed $removed row pieces narrower than $narrow_row um in the macro gaps"
 foreach inst [$block getInsts] {
   set halo [$inst getHalo]
   if {![[$inst getMaster] isBlock] || $halo eq "NULL"} {
