@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks antenna-check antenna-check-eco antenna-check-bad ci signoff clean
+.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks antenna-check antenna-check-eco antenna-check-bad ci signoff clean
 
 all: lint bench
 
@@ -75,6 +75,22 @@ synth: aec-synth
 floorplan: aec-floorplan
 place: aec-place
 check-floorplan: aec-floorplan-check aec-floorplan-check-bad
+
+# The kit's main deck on the macros as the floorplan places them, apart by
+# its gaps (must show no marker beyond the masters' own), and abutted (must
+# show markers where they meet); both cases run side by side
+MACRO_GAPS = $(shell tclsh flow/floorplan.tcl gaps)
+macro-gap-check:
+	mkdir -p $(BUILD)/macro_gap
+	@set -- $(MACRO_GAPS); test "$$1" = rule && test "$$4" = strip_gap && test "$$6" = line_gap || \
+	  { echo "flow/floorplan.tcl gaps printed '$(MACRO_GAPS)'"; exit 1; }; \
+	$(PYTHON) scripts/macro_gap_drc.py --case apart --strip-gap $$5 --line-gap $$7 \
+	  --work $(BUILD)/macro_gap/apart > $(BUILD)/macro_gap/apart.log 2>&1 & apart=$$!; \
+	$(PYTHON) scripts/macro_gap_drc.py --case abutted --strip-gap $$5 --line-gap $$7 --expect-markers \
+	  --work $(BUILD)/macro_gap/abutted > $(BUILD)/macro_gap/abutted.log 2>&1 & abutted=$$!; \
+	wait $$apart; apart_rc=$$?; wait $$abutted; abutted_rc=$$?; \
+	tail -n 6 $(BUILD)/macro_gap/apart.log $(BUILD)/macro_gap/abutted.log; \
+	test $$apart_rc -eq 0 && test $$abutted_rc -eq 0
 picture: aec-place-picture
 
 # ----------------------------------------------------------------------------
@@ -152,26 +168,47 @@ layout-checks: power-sources-check
 	  echo "route gate passed a layout with router violations"; exit 1; \
 	fi
 
-ci: function-checks aec-layout goals-check layout-checks antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
+ci: function-checks macro-gap-check aec-layout goals-check layout-checks antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
     aec-equiv aec-equiv-bad aec-eco-synth aec-eco-layout aec-eco-equiv
 
-# Both revisions: the base, then the ECO on the base's routed layout. Every
-# step runs even after one fails, and the target fails if any did.
-SIGNOFF_STEPS = "signoff run signoff/aec.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec" \
-                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
-                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
-                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad" \
-                "$(MAKE) --no-print-directory aec-eco-room" \
-                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
-                "signoff run signoff/aec_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
-                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \
-                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics"
+# Both revisions, side by side once the base layout is built: the base
+# lane signs off the base and runs its own checks; the ECO lane builds the
+# revision on the base's routed layout and signs it off. Each sign-off
+# takes SIGNOFF_THREADS, so that the two and the lighter steps beside them
+# fit the machine's cores. Within a lane every step runs even after one
+# fails, and the target fails if any step did. Each lane logs to its own
+# file under $(SIGNOFF_OUT), and the time of each lane and the whole is
+# printed at the end.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/aec" \
+               "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
+                 AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
+               "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad"
+SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room" \
+               "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
+               "signoff run signoff/aec_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
+               "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \
+                 AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics"
+
+define signoff_lane
+	( start=$$(date +%s); failed=""; for step in $(2); do \
+	    echo "== $$step"; $$step || failed="$$failed\n  $$step"; \
+	  done; \
+	  echo "lane $(1): $$(( $$(date +%s) - start )) s"; \
+	  if [ -n "$$failed" ]; then printf "lane $(1) failed:$$failed\n"; exit 1; fi ) \
+	  > $(SIGNOFF_OUT)/lane_$(1).log 2>&1
+endef
 
 signoff: aec-layout
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $$step || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+	mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); \
+	$(call signoff_lane,base,$(SIGNOFF_BASE)) & base=$$!; \
+	$(call signoff_lane,eco,$(SIGNOFF_ECO)) & eco=$$!; \
+	wait $$base; base_rc=$$?; wait $$eco; eco_rc=$$?; \
+	tail -n 3 $(SIGNOFF_OUT)/lane_base.log $(SIGNOFF_OUT)/lane_eco.log; \
+	grep -h "^SIGNOFF " $(SIGNOFF_OUT)/lane_base.log $(SIGNOFF_OUT)/lane_eco.log || true; \
+	echo "lanes side by side: $$(( $$(date +%s) - start )) s"; \
+	if [ $$base_rc -ne 0 ] || [ $$eco_rc -ne 0 ]; then exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/sim

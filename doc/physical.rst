@@ -10,7 +10,8 @@ supply ring. The core of 3,168.6 um by 1,971.2 um (aspect 1.61) holds two
 tiers of ten upright 512x64 strips (191.34 um by 784.48 um each) along its
 north and south edges and a spine of 402.2 um between them. A column is a
 pair of strips facing each other across a channel of 251.04 um, 633.7 um in
-all.
+all; from layout r18 on each strip stands 0.96 um back from its column's
+edge, so that the channel is 249.12 um wide (see Gaps between macros).
 
 The outline follows from the standard-cell area after the flop swap and was
 fixed at RTL freeze (commit 5136da9). On the plan's outline (channel 245.3
@@ -82,6 +83,84 @@ cell's n-well. From layout r09 on, a placement blockage 3 um deep runs along
 both long edges of the spine, where the spine's rows meet the strip ends of
 both tiers; at layout r06 the row there still gave 64 buried n-layer spacing
 markers (40 above the south tier, 24 below the north one).
+
+Gaps between macros
+-------------------
+
+Up to layout r17 the strips of two neighbouring columns abutted along their
+long edges, and each delay line's top edge lay on the north strips' bottom
+edges. The kit's SRAM drawings reach their outline (prBoundary) on those
+edges: NWell up to the outline, Metal3 up to it on the short edges, Metal1
+and Metal2 within 0.06 to 0.105 um of the long ones
+(``scripts/macro_gap_drc.py`` measures every layer on every edge). Two
+abutted macros therefore join their wells and bring Metal2 0.05 um apart.
+The kit's decks on layout r15's GDS marked it, every marker on a line where
+two macros meet: Mn.b (Metal2 space) 11,170 times along the four column
+boundaries and at the lines' top edges, NW.b1 (p-well between n-wells of
+different nets) 2,075 times across the same boundaries, and, in the extra
+rules, NW.a (n-well width) at the four top corners of the delay lines where
+their wells meet the strips'. Sign-off leaves markers on its black boxes out
+of its count, so all three whole runs passed; a flat DRC of the merged chip
+would count them. The kit's documents give no rule that lets these macros
+abut.
+
+From layout r18 on, ``flow/floorplan.tcl`` keeps every macro apart from
+every other. The gap is the largest of the kit's rules that apply between
+shapes of two macros, counted in full from each outline since the drawings
+reach it:
+
+.. list-table:: Rules between two macros
+   :header-rows: 1
+
+   * - rule
+     - what it holds
+     - value (um)
+   * - NW.b1
+     - p-well width between n-wells of different nets
+     - 1.8
+   * - NW.a, NW.b
+     - n-well width, n-well space of one net
+     - 0.62
+   * - PWB.c
+     - p-well block to n-well
+     - 0.62
+   * - V1.b, Vn.b
+     - via space
+     - 0.22
+   * - Act.b, Mn.b
+     - active space, Metal2 to Metal5 space
+     - 0.21
+   * - M1.b, Cnt.b, Gat.b
+     - Metal1, contact and poly space
+     - 0.18
+
+NW.b1 sets the gap at 1.8 um. Between two strips it is rounded up to two
+sites, 1.92 um, so that each strip stands back 0.96 um (two sites and two
+vertical tracks) from its column's edge, and each channel narrows to
+249.12 um; the die and the columns stay as they were. Above a delay line it
+is rounded up to one row, 3.78 um. A first try with 2.1 um there (five
+tracks, layout r18a) put each line's pin edge 0.16 um under a Metal1 rail,
+and the router left ten spacing violations and one short at a tie net on
+each line's A_BIST_ADDR[1] pin; with a whole row the pins keep their place
+against the rails and the tracks, and the router ended clean. Row pieces
+narrower than 10 um in a gap would be removed by ``flow/rows.tcl``
+(none was left at r18: the row cutting already drops them), and the
+3 um blockage along the spine's north edge covers the gap above each line.
+
+``scripts/macro_gap_drc.py`` builds small layouts from the kit's own macro
+GDS, placed and turned as the floorplan places them, and runs the kit's
+main deck on each master alone and on the arrangement: abutted, 1,224 Mn.b
+markers beyond the masters' own; apart by the floorplan's gaps, none (the
+only markers, 24 metal1_pin_Offgrid, are the masters' own, eight in each).
+``make macro-gap-check`` runs both cases, and CI runs it. The kit's maximal
+deck (the extra rules) takes about 20 minutes on each small layout in flat
+mode, so the check leaves it to ``--maximal``; it ran once on the abutted
+arrangement, with an earlier form of the script that put both masters alone
+in one layout: NW.a twice, 145.72 to 145.90 um either side of the column
+boundary at the line's top edge (the places of layout r15's four markers),
+and NW.d 96 times along that edge under the strips; the masters alone gave
+none. The extra rules on layout r18's own GDS are in
+``runs/r18_release.rst``.
 
 3 Pins
 ======
@@ -197,7 +276,10 @@ columns 1 to 3 left global placement unconverged, because that spine is
 already 65 % full and the unit's 4,000 registers need about 220,000 um2.
 A density cap at the north mouth of channel 2, and both mouth caps held in
 global placement only, cleared channel 2 north but moved the overflow into
-the spine below the synthesis delay line (45 and 35 edges).
+the spine below the synthesis delay line (45 and 35 edges). With the
+macro gaps of layout r18 each channel is 1.92 um narrower, and 33 gcell
+edges stay over by 35 tracks (``runs/r18_congestion.png``); the detailed
+router again finished with no violation.
 
 The placement blockage that caps density at 40 % over the last 100 um of
 channel 2 south holds in global placement only: the legalizer takes it as
