@@ -179,14 +179,16 @@ ci: function-checks macro-gap-check aec-layout goals-check layout-checks antenna
 # fails, and the target fails if any step did. Each lane logs to its own
 # file under $(SIGNOFF_OUT), and the time of each lane and the whole is
 # printed at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from both sign-offs.
 SIGNOFF_THREADS ?= 6
-SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/aec" \
+SIGNOFF_FLAGS   ?=
+SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec" \
                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad"
 SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room" \
                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
-               "signoff run signoff/aec_eco.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/aec_eco" \
+               "signoff run signoff/aec_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec_eco" \
                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics"
 

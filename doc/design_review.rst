@@ -206,8 +206,9 @@ sign-off run (``runs/r06_r15_freeze.rst``).
 
 A reading of the constraints, floorplan, congestion map and run records
 after layout r15 found the items below. Each was taken at its cause on the
-frozen RTL, and the closing layout is r17 with its ECO revision
-(``runs/r16_r17_closure.rst``).
+frozen RTL. The closing layout was r17 with its ECO revision
+(``runs/r16_r17_closure.rst``) until CL-06 moved the macros apart; it is now
+r18 (``runs/r18_release.rst``).
 
 .. list-table:: Closure findings
    :header-rows: 1
@@ -253,4 +254,19 @@ frozen RTL, and the closing layout is r17 with its ECO revision
      - The kit's extra DRC rules had never run.
      - Run once through the sign-off command on r15's base GDS.
      - ``signoff/aec_drc_extra.toml``: passed on r15 in 2 h 56 min; not
-       run on r17
+       run on r17; run on both revisions of r18 (``runs/r18_release.rst``)
+   * - CL-06
+     - Macros abutted: the strips of neighbouring columns along their long
+       edges, each delay line's top edge on the north strips. The kit's
+       SRAM drawings reach their outline, so the decks marked Mn.b (11,170)
+       and NW.b1 (2,075) along every abutment of r15's GDS and, in the
+       extra rules, NW.a at the four top corners of the lines. Sign-off
+       left them out as markers on its black boxes; a flat DRC of the chip
+       would count them.
+     - Every macro stands apart from every other by a gap derived in
+       ``flow/floorplan.tcl`` from the kit's rules (NW.b1, 1.8 um): 1.92
+       um between strips, 3.78 um (a row) above a line. Layout r18.
+     - ``make macro-gap-check`` (CI): the kit's main deck on the macros
+       apart (no marker beyond the masters' own) and abutted (1,224 Mn.b,
+       must show markers); the kit's decks on r18's GDS in the whole and
+       extra-rule runs (``runs/r18_release.rst``)
