@@ -9,6 +9,7 @@ namespace eval ::clock_done {
   variable lead_tolerance 0.050
   variable least_lead     0.050
   variable reach          500.0
+  variable repeat_span    400.0
   variable wire_delay     0.0001
   variable sram_cell      sg13g2_buf_8
   variable max_fanout     8
@@ -322,6 +323,41 @@ foreach macro [$block getInsts] {
     utl::info FLW 965 [format "%s moved up to %s, least lead was %.3f ns" [$macro getName] [$up getName] $least]
   }
 }
+
+# An SRAM's own buffer that went beside a far driver drives the whole way
+# back to the SRAM: at layout r18 lane 0's bank 2 moved up four levels and
+# its buffer stood 1,900 um from the clock pin, at 1.39 ns of slew on the
+# placement estimate. Repeaters of the same cell, evenly spaced along the
+# way, keep each stretch under repeat_span.
+set repeated 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set clock [$macro findITerm A_CLK]
+  if {[$clock getNet] eq "NULL"} continue
+  set buffer ""
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sram_clock* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} continue
+  lassign [[$buffer findITerm X] getAvgXY] found bx by
+  lassign [$clock getAvgXY] found px py
+  set span [expr {(abs($px - $bx) + abs($py - $by)) / double($dbu)}]
+  set count [expr {int(ceil($span / $::clock_done::repeat_span)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set f [expr {double($i) / ($count + 1)}]
+    set x [expr {($bx + $f * ($px - $bx)) / double($dbu)}]
+    set y [expr {($by + $f * ($py - $by)) / double($dbu)}]
+    insert_buffer -buffer_cell $::clock_done::sram_cell -load_pins [::clock_done::pin_of $clock] \
+      -location [list $x $y] -buffer_name sram_clock_repeat -net_name sram_clock_repeat
+    incr repeated
+  }
+  if {$count > 0} {
+    utl::info FLW 975 [format "%s: %d repeaters over %.0f um from its clock buffer" [$macro getName] $count $span]
+  }
+}
+utl::info FLW 976 "$repeated SRAM clock repeaters"
 
 set leads {}
 foreach macro [$block getInsts] {
