@@ -170,11 +170,13 @@ AEC_CLOCK_STAGE   ?= 4_cts
 AEC_CLOCK_RESULTS  = $(if $(filter 6_final,$(AEC_CLOCK_STAGE)),$(AEC_FINAL_DIR),$(AEC_RESULTS))
 AEC_CLOCK_WORK     = $(AEC_FLOW_DIR)/clock_report
 AEC_SPEF_DIR      ?=
+AEC_CLOCK_PENDING ?= signoff/pending
 
 .PHONY: aec-clock-report aec-clock-report-bad aec-clock-slew-bad aec-clock-window-bad aec-congestion-picture
 aec-clock-report:
 	AEC_ODB=$(AEC_CLOCK_RESULTS)/$(AEC_CLOCK_STAGE).odb AEC_SPEF_DIR=$(AEC_SPEF_DIR) \
 	AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/$(notdir $(AEC_CLOCK_RESULTS))_$(AEC_CLOCK_STAGE) \
+	AEC_CLOCK_PENDING=$(AEC_CLOCK_PENDING) \
 	  $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl
 
 # The report must fail on the tree without its axi_clk delay trunk
@@ -188,11 +190,13 @@ aec-clock-report-bad:
 	grep 'mean axi_clk arrival at the crossing registers' $(AEC_FLOW_DIR)/clock_report_bad.check
 
 # The report must fail on the final layout with one clock leaf made the
-# weakest buffer and given the sinks of its sibling leaves, in both modes
+# weakest buffer and given the sinks of its sibling leaves, in both modes,
+# even with the open-item list, which names no slew fault
 aec-clock-slew-bad:
 	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_BAD_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb \
 	  $(LAYPNR) -exit tests/cases/clock_slew_bad.tcl > $(AEC_FLOW_DIR)/clock_slew_bad.log 2>&1
 	if AEC_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/slew_bad \
+	    AEC_CLOCK_PENDING=signoff/pending \
 	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_slew_bad.check 2>&1; then \
 	  echo "clock report passed a clock net over its transition limit"; exit 1; \
 	fi
