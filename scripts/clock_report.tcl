@@ -65,10 +65,12 @@ if {![info exists sram_lead_windows]} {
 }
 
 set faults 0
+set fault_texts {}
 
 proc fault {text} {
-  global faults
+  global faults fault_texts
   puts "FAULT  $text"
+  lappend fault_texts $text
   incr faults
 }
 
@@ -121,6 +123,13 @@ foreach {mode corner parts} $sessions {
   close $in
   dict set figures $mode $corner $found
   incr faults [dict get $found faults]
+  set in [open $stem.log]
+  foreach line [split [read $in] \n] {
+    if {[string match "FAULT  *" $line]} {
+      lappend fault_texts [string range $line 7 end]
+    }
+  }
+  close $in
   if {$status && ![dict get $found faults]} {
     fault "$mode $corner: the session ended with status $status"
   }
@@ -291,11 +300,50 @@ foreach {mode corner parts} $sessions {
 # Verdict
 # ----------------------------------------------------------------------------
 
+# With AEC_CLOCK_PENDING, a fault of a kind that the open-item list names
+# (axi_clk_offset for the crossing's mean arrivals, sram_clock_lead for an
+# SRAM's lead or order) is reported as open and does not fail the report,
+# as sign-off treats its own pending items; every other fault still fails
+# it, and so does a fault count that the texts do not account for.
 puts ""
 puts "Sessions: [join $times {, }]"
-if {$faults} {
-  puts "CLOCK REPORT FAILED: $faults faults"
+set listed {}
+if {[info exists ::env(AEC_CLOCK_PENDING)] && $::env(AEC_CLOCK_PENDING) ne ""} {
+  set in [open $::env(AEC_CLOCK_PENDING)]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\S+)\s+\S} $line -> row]} {
+      lappend listed $row
+    }
+  }
+  close $in
+}
+set open 0
+set failing 0
+foreach text $fault_texts {
+  set kind ""
+  if {[string match "*mean axi_clk arrival at the crossing registers*" $text]} {
+    set kind axi_clk_offset
+  } elseif {[regexp {^(\S+ \S+: )?SRAM \S+ (leads its read registers by|is clocked after its read registers)} $text]} {
+    set kind sram_clock_lead
+  }
+  if {$kind ne "" && $kind in $listed} {
+    puts "OPEN   $text (listed in $::env(AEC_CLOCK_PENDING) as $kind)"
+    incr open
+  } else {
+    incr failing
+  }
+}
+if {[llength $fault_texts] != $faults} {
+  puts "clock_report: $faults faults counted, [llength $fault_texts] read"
+  incr failing
+}
+if {$failing} {
+  puts "CLOCK REPORT FAILED: $faults faults, $failing not on the open-item list"
   exit 1
+}
+if {$open} {
+  puts "CLOCK REPORT OPEN: $open faults, each of a kind listed in $::env(AEC_CLOCK_PENDING)"
+  exit 0
 }
 puts "CLOCK REPORT PASSED"
 exit 0
