@@ -162,6 +162,8 @@ def markers(report):
 
 
 def check(case, strip_gap, line_gap, work, threads, maximal):
+    # The decks resolve a relative report path from elsewhere
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     decks = os.path.join(kit_dir(), "libs.tech", "klayout", "tech", "drc")
     runs = {"main": (os.path.join(decks, "ihp-sg13g2.drc"), ["-rd", "run_mode=deep"])}
