@@ -235,6 +235,18 @@ because the tree's levels are coarse and the moves that keep every SRAM
 ahead of its read registers at the fast corner add a buffer each. Their
 windows are derived from their slacks in section 9.
 
+Such a buffer beside a far driver then drives the whole way back to its
+SRAM. At layout r18 lane 0's bank 2 moved up four levels and its buffer
+stood 1,931 um from the clock pin, at 1.39 ns of slew on the placement
+estimate (0.42 ns extracted). From layout r19 on, the clock stage puts
+repeaters of the same cell evenly along every such wire, none more than
+400 um apart (17 on eight SRAMs at r19); the worst clock pin transition at
+r19 is 0.261 ns at slow with extracted wires. At r18 and r19 the mean
+``axi_clk`` arrival at the crossing registers is 0.19 to 0.20 ns ahead of
+``clk``'s at slow with extracted wires, although the delay trunk balances
+them on the placement estimate, and six SRAMs miss their windows; both
+stay open (``signoff/pending``, ``runs/r18_r19_release.rst``).
+
 The clock stage also keeps two sinks free on every leaf that clocks a
 register of ``aec_coef_wen``, for the ECO revision: a register of another
 unit on such a leaf moves to the nearest leaf of the same clock root with

@@ -225,6 +225,38 @@ ideal.
      - 129,516 placed, fill aside
      - not measured
 
+   * - r18a
+     - 9369545, line gap 2.1 um
+     - routed, repaired, streamed; not used
+     - +0.53 (flow report)
+     - 0.00 (flow report)
+     - not timed
+     - 28 tracks on 26 edges
+     - 10 (and one antenna)
+     - not counted
+     - not measured
+   * - r18
+     - 9369545
+     - routed, repaired, streamed; clock report faults
+     - +0.304 (sign-off)
+     - 0.00 (sign-off)
+     - +0.053 fast, both modes (sign-off)
+     - 35 tracks on 33 edges
+     - 0
+     - 127,780 placed, fill aside
+     - not measured
+   * - r19
+     - e8fd913
+     - routed, repaired, streamed; candidate closing layout
+     - +0.338 (sign-off)
+     - 0.00 (sign-off)
+     - +0.046 fast, both modes (sign-off)
+     - 47 tracks on 45 edges
+     - 0
+     - 129,391 placed, fill aside
+     - not measured
+
 Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
 and has no row.
-Runs r16, a1 to a3 and r17 are recorded in ``r16_r17_closure.rst``.
+Runs r16, a1 to a3 and r17 are recorded in ``r16_r17_closure.rst``, and
+r18a, r18 and r19 in ``r18_r19_release.rst``.

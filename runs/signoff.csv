@@ -4,19 +4,19 @@ aec,bench_hop_cycles,8856
 aec,bench_latency_samples,72
 aec,bench_realtime_from_ns,4360
 aec,bench_realtime_to_ns,9.48321e+06
-aec,cell_area_um2,2.03268e+06
+aec,cell_area_um2,2.01451e+06
 aec,core_area_um2,6.22702e+06
 aec,die_area_um2,6.45302e+06
 aec,excepted_endpoints,12
 aec,exceptions,8
-aec,hold_slack_ns,0.0585
+aec,hold_slack_ns,0.045614
 aec,max_delays_ns,3.2
 aec,period_ns,8
-aec,power_mw,91.8989
-aec,setup_slack_ns,0.342489
+aec,power_mw,90.5446
+aec,setup_slack_ns,0.33759
 aec,synth_cells,98942
 aec,timed_endpoints,75340
-aec,wire_length_um,7.82338e+06
+aec,wire_length_um,7.59555e+06
 aec_eco,bench_erle_db,13
 aec_eco,bench_hop_cycles,8856
 aec_eco,bench_latency_samples,72
