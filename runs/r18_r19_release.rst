@@ -255,7 +255,11 @@ the misses are against the plan's 150 to 250 ps and the windows derived
 from r17's slacks. The crossing's mean arrivals are balanced on the
 placement estimate and 0.19 ns apart with extracted wires: clk reaches the
 crossing registers 0.22 ns later at slow than at r17, while axi_clk's
-arrival is within 0.07 ns of r17's. The cause was not found. Both stay open
+arrival is within 0.07 ns of r17's. The clock report's mean clk arrival
+at the flops by column and tier is 0.13 to 0.30 ns later than r17's in
+every one of the fifteen places at slow (2.639 to 2.804 ns against 2.419
+to 2.535), so the added delay lies above every column's branch, towards
+the tree's root, and mostly at the slow corner; the cause was not found. Both stay open
 in ``signoff/pending`` (``sram_clock_lead``, ``axi_clk_offset``), and the
 clock report now reports a fault of a listed kind as open instead of
 failing (commit 24074d5): on r19 it ends ``CLOCK REPORT OPEN: 5 faults``
