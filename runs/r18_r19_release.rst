@@ -328,3 +328,35 @@ The excerpt of the r18 base run:
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
            note: density was not checked
    SIGNOFF PARTIAL aec_drc_extra (not signed off): 1 passed; not run: lock, design, ...
+
+6 ``make signoff`` on r19 from a clean clone
+============================================
+
+A clean clone of commit 9a37e14 in a fresh folder, its ``build`` linked to
+an empty folder under /var/cache and HOME an empty folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` from 21:04:14. Synthesis and the
+base layout were done at 21:08:48, the ECO revision at 21:11:54. The final
+DEF of both revisions equals r19's byte for byte, and the GDS equals
+r19's apart from its time stamps:
+
+.. code-block:: text
+
+   SAME: 17029137 records equal; 287 time stamps differ (BGNLIB, BGNSTR)    base
+   SAME: 17032066 records equal; 287 time stamps differ (BGNLIB, BGNSTR)    ECO revision
+
+Both whole sign-offs ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS aec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS aec_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+(``lock`` is not applicable in a clone, which has no lock to compare.)
+The base's recorded figures equal those of the run in section 4; the ECO
+revision's: setup +0.337 ns, hold +0.046 ns, 90.6 mW, drop 0.192 % and
+0.137 %, 129,417 placed cells, and its frozen base with 0 changes of
+ports, pins, pin order, outline, placement and clock tree. The base
+lane's checks then gave FLOORPLAN CHECK PASSED, SCAN CHAIN CHECK PASSED,
+``CLOCK REPORT OPEN: 10 faults, each of a kind listed in signoff/pending``
+with sign-off's parasitics, and the equivalence of the routed netlist with
+the RTL (``Verdict: EQUIVALENT``; the faulty copy ``NOT-EQUIVALENT``).

@@ -22,16 +22,16 @@ aec_eco,bench_hop_cycles,8856
 aec_eco,bench_latency_samples,72
 aec_eco,bench_realtime_from_ns,4360
 aec_eco,bench_realtime_to_ns,9.48321e+06
-aec_eco,cell_area_um2,2.03341e+06
+aec_eco,cell_area_um2,2.01525e+06
 aec_eco,core_area_um2,6.22702e+06
 aec_eco,die_area_um2,6.45302e+06
 aec_eco,excepted_endpoints,12
 aec_eco,exceptions,8
-aec_eco,hold_slack_ns,0.058503
+aec_eco,hold_slack_ns,0.045624
 aec_eco,max_delays_ns,3.2
 aec_eco,period_ns,8
-aec_eco,power_mw,91.9289
-aec_eco,setup_slack_ns,0.342482
+aec_eco,power_mw,90.5695
+aec_eco,setup_slack_ns,0.337456
 aec_eco,synth_cells,98714
 aec_eco,timed_endpoints,75388
-aec_eco,wire_length_um,7.82513e+06
+aec_eco,wire_length_um,7.59694e+06
