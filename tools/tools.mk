@@ -179,11 +179,14 @@ aec-clock-report:
 	AEC_CLOCK_PENDING=$(AEC_CLOCK_PENDING) \
 	  $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl
 
+# The failing cases change the layout after extraction, or read another
+# stage, so they are judged on the placement estimate even where the
+# caller names sign-off's parasitics.
 # The report must fail on the tree without its axi_clk delay trunk
 aec-clock-report-bad:
 	AEC_ODB=$(AEC_RESULTS)/4_cts.odb AEC_BAD_ODB=$(AEC_FLOW_DIR)/clock_report_bad.odb \
 	  $(LAYPNR) -exit tests/cases/clock_report_bad.tcl > $(AEC_FLOW_DIR)/clock_report_bad.log 2>&1
-	if AEC_ODB=$(AEC_FLOW_DIR)/clock_report_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/trunk_bad \
+	if AEC_ODB=$(AEC_FLOW_DIR)/clock_report_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/trunk_bad AEC_SPEF_DIR= \
 	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_report_bad.check 2>&1; then \
 	  echo "clock report passed a tree without the axi_clk trunk"; exit 1; \
 	fi
@@ -195,7 +198,7 @@ aec-clock-report-bad:
 aec-clock-slew-bad:
 	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_BAD_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb \
 	  $(LAYPNR) -exit tests/cases/clock_slew_bad.tcl > $(AEC_FLOW_DIR)/clock_slew_bad.log 2>&1
-	if AEC_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/slew_bad \
+	if AEC_ODB=$(AEC_FLOW_DIR)/clock_slew_bad.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/slew_bad AEC_SPEF_DIR= \
 	    AEC_CLOCK_PENDING=signoff/pending \
 	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_slew_bad.check 2>&1; then \
 	  echo "clock report passed a clock net over its transition limit"; exit 1; \
@@ -208,7 +211,7 @@ aec-clock-slew-bad:
 # gives a wide window by that window alone
 aec-clock-window-bad:
 	if AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_LEAD_WINDOWS=tests/cases/sram_lead_windows_bad.tcl \
-	    AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/window_bad \
+	    AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/window_bad AEC_SPEF_DIR= \
 	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_window_bad.check 2>&1; then \
 	  echo "clock report passed an SRAM outside its own lead window"; exit 1; \
 	fi
