@@ -360,3 +360,20 @@ lane's checks then gave FLOORPLAN CHECK PASSED, SCAN CHAIN CHECK PASSED,
 ``CLOCK REPORT OPEN: 10 faults, each of a kind listed in signoff/pending``
 with sign-off's parasitics, and the equivalence of the routed netlist with
 the RTL (``Verdict: EQUIVALENT``; the faulty copy ``NOT-EQUIVALENT``).
+
+Two steps of the run failed. In the base lane, ``layout-checks`` stopped
+at the clock report's slew failing case: ``make signoff`` names sign-off's
+parasitics, the weak leaf that the case builds after extraction had none,
+and the report ended OPEN with only listed faults, so the case did not fail
+as it must. ``xprop``, ``scan-shift``, their failing cases and the route
+gate of that step therefore did not run in this lane; CI ran them on the
+same layout at 9a37e14 (final DEF identical) and they passed. From commit
+ced5be0 the failing cases are judged on the placement estimate whatever
+the caller names, and all three fail on r19 with sign-off's parasitics
+named. In the ECO lane, ``aec-eco-room`` reported its listed miss
+(``ECO ROOM CHECK FAILED: 1 misses``, 62.4 % against 50 %), which that
+check does not tell from an unlisted one. The ECO lane's clock report
+ended ``CLOCK REPORT OPEN: 10 faults`` and its scan shift passed through
+all 16 chains (chain 3 now 1,040 flops; 15,849 in all, eight more than
+the base).
+MAKE_SIGNOFF_TAIL
