@@ -376,4 +376,7 @@ check does not tell from an unlisted one. The ECO lane's clock report
 ended ``CLOCK REPORT OPEN: 10 faults`` and its scan shift passed through
 all 16 chains (chain 3 now 1,040 flops; 15,849 in all, eight more than
 the base).
-MAKE_SIGNOFF_TAIL
+The strict antenna deck found no marker on either revision's GDS (its
+failing case failed as it must). ``make signoff`` ended at 22:44:54 after
+100 min 40 s (lanes 5,729 s and 5,766 s side by side) with exit status 2,
+from the two failed steps above; both sign-off verdicts are PASS.
