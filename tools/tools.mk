@@ -223,10 +223,21 @@ aec-clock-window-bad:
 	  $(AEC_FLOW_DIR)/clock_window_bad.check
 
 # Room that the final base layout keeps for the hold-off ECO: density in
-# the region of aec_coef_wen and free sinks on its clock leaves
-.PHONY: aec-eco-room
+# the region of aec_coef_wen and free sinks on its clock leaves. A density
+# miss listed in the open-item list is reported as open. The failing case
+# bounds the density at 1 % with no list, and must fail.
+AEC_ROOM_PENDING ?= signoff/pending
+.PHONY: aec-eco-room aec-eco-room-bad
 aec-eco-room:
-	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb $(LAYPNR) -exit scripts/eco_room.tcl
+	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_ROOM_PENDING=$(AEC_ROOM_PENDING) \
+	  $(LAYPNR) -exit scripts/eco_room.tcl
+
+aec-eco-room-bad:
+	if AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_ROOM_PENDING= AEC_ROOM_MAX_DENSITY=1 \
+	    $(LAYPNR) -exit scripts/eco_room.tcl > $(AEC_FLOW_DIR)/eco_room_bad.check 2>&1; then \
+	  echo "ECO room check passed a density over its bound"; exit 1; \
+	fi
+	grep -F 'ECO ROOM CHECK FAILED' $(AEC_FLOW_DIR)/eco_room_bad.check
 
 # Global route usage drawn from the router's guides
 aec-congestion-picture:
