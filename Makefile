@@ -168,7 +168,7 @@ layout-checks: power-sources-check
 	  echo "route gate passed a layout with router violations"; exit 1; \
 	fi
 
-ci: function-checks macro-gap-check aec-layout goals-check layout-checks antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
+ci: function-checks macro-gap-check aec-layout goals-check layout-checks aec-eco-room aec-eco-room-bad antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
     aec-equiv aec-equiv-bad aec-eco-synth aec-eco-layout aec-eco-equiv
 
 # Both revisions, side by side once the base layout is built: the base
@@ -186,7 +186,7 @@ SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLA
                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad"
-SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room" \
+SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room aec-eco-room-bad" \
                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
                "signoff run signoff/aec_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec_eco" \
                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \

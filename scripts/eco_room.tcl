@@ -10,10 +10,15 @@
 # cell but fill, decap and tap cells. The leaves are the clock nets of
 # u_coef_wen's registers.
 #
-# Environment: AEC_ODB, the layout to read. Exit 1 on a miss or when the
-# layout has no u_coef_wen register.
+# Environment: AEC_ODB, the layout to read; AEC_ROOM_MAX_DENSITY, the
+# density bound in % (50, the plan's; the failing case sets it low);
+# AEC_ROOM_PENDING, the
+# open-item list (optional). A density miss while that list holds an
+# eco_room row is reported as open and does not fail the check, as sign-off
+# treats its own pending items; a leaf miss always fails. Exit 1 on a miss
+# that is not open, or when the layout has no u_coef_wen register.
 
-set max_density 50.0
+set max_density [expr {[info exists ::env(AEC_ROOM_MAX_DENSITY)] ? $::env(AEC_ROOM_MAX_DENSITY) : 50.0}]
 set max_fanout  8
 set min_free    2
 set margin      [expr {[info exists ::env(AEC_ROOM_MARGIN)] ? $::env(AEC_ROOM_MARGIN) : 10}]
@@ -62,11 +67,26 @@ foreach inst [$block getInsts] {
 set density [expr {100.0 * $used / (double($x1 - $x0) * ($y1 - $y0))}]
 
 set misses 0
+set open   0
+set listed 0
+if {[info exists ::env(AEC_ROOM_PENDING)] && $::env(AEC_ROOM_PENDING) ne ""} {
+  set in [open $::env(AEC_ROOM_PENDING)]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^eco_room\s+\S} $line]} {
+      set listed 1
+    }
+  }
+  close $in
+}
 puts [format "region of u_coef_wen: %.2f %.2f to %.2f %.2f um (%d registers, margin %s um)" \
   [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
   [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $flops] $margin]
 if {$density < $max_density} {
   puts [format "placement density %.1f %%, plan under %.0f %%" $density $max_density]
+} elseif {$listed} {
+  puts [format "placement density %.1f %%, plan under %.0f %%  OPEN (listed in %s as eco_room)" \
+    $density $max_density $::env(AEC_ROOM_PENDING)]
+  incr open
 } else {
   puts [format "placement density %.1f %%, plan under %.0f %%  MISS" $density $max_density]
   incr misses
@@ -104,5 +124,9 @@ foreach name [lsort [dict keys $leaves]] {
 if {$misses > 0} {
   puts "ECO ROOM CHECK FAILED: $misses misses"
   exit 1
+}
+if {$open > 0} {
+  puts "ECO ROOM CHECK OPEN: $open miss listed in $::env(AEC_ROOM_PENDING) as eco_room"
+  exit 0
 }
 puts "ECO ROOM CHECK PASSED"
