@@ -77,13 +77,17 @@ rename set_max_transition {}
 rename sdc_max_transition set_max_transition
 set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
+# Without sign-off's parasitics, the estimate takes the capacitance of the
+# corner as sign-off does (flow/corner_rc.tcl).
+source [file join [file dirname [info script]] .. flow corner_rc.tcl]
 if {[info exists ::env(AEC_SPEF)]} {
+  source $platform/setRC.tcl
   read_spef $::env(AEC_SPEF)
   set parasitics $::env(AEC_SPEF)
 } else {
+  aec_corner_rc $corner
   estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+  set parasitics "estimated from the placement, capacitance times [dict get $::aec_rc::factors $corner]"
 }
 puts "Session $mode $corner: [file tail $::env(AEC_SDC)], $cells, parasitics $parasitics"
 
