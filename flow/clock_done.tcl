@@ -22,6 +22,18 @@ namespace eval ::clock_done {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# With AEC_CORNER_RC=1 every estimate of this stage (the SRAM leads, the
+# axi_clk trunk, the repair after the tree) takes sign-off's capacitance
+# at each corner, times 1.12 at slow and 0.88 at fast (flow/corner_rc.tcl),
+# in place of the nominal one: at r19 the trunk, balanced at nominal
+# capacitance, left axi_clk 0.188 ns ahead of clk at slow once extracted.
+# Off by default, so that the closing layout r19 rebuilds as it was.
+if {[info exists ::env(AEC_CORNER_RC)] && $::env(AEC_CORNER_RC) eq "1"} {
+  source [file join [file dirname [info script]] corner_rc.tcl]
+  set count [aec_corners_rc $::clock_done::corners]
+  utl::info FLW 977 "clock stage estimates at sign-off's corner capacitance: $count values for [join $::clock_done::corners {, }]"
+}
+
 # ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
