@@ -247,6 +247,29 @@ r19 is 0.261 ns at slow with extracted wires. At r18 and r19 the mean
 them on the placement estimate, and six SRAMs miss their windows; both
 stay open (``signoff/pending``, ``runs/r18_r19_release.rst``).
 
+The cause of the crossing's offset is the wire capacitance of the
+estimate. Sign-off times the slow corner with the capacitance of the
+kit's extraction times 1.12 and the fast corner times 0.88 (the SPEF's
+capacitance unit; the sign-off command's timing topic: slow with maximum
+RC, fast with minimum); the clock stage estimated both corners at the
+nominal capacitance of the platform's RC script. ``clk`` passes fourteen
+tree levels whose wires run up to 1 mm a net, and each level's delay grows
+with the load; ``axi_clk``'s trunk is a chain of ``sg13g2_buf_4`` 12 um
+apart, whose delay barely moves. On r19, the clock report's estimate at
+nominal capacitance read the crossing -0.043 ns at slow and -0.018 ns at
+fast; at the corner's capacitance (``flow/corner_rc.tcl``) -0.140 and
++0.025; sign-off's parasitics give -0.188 and +0.016. The rest at slow,
+0.05 ns, comes from routed wire beyond the estimate. Since commit 04c2add
+the clock report estimates at the corner's capacitance, so that CI judges
+the crossing as sign-off does. ``AEC_CORNER_RC=1`` has the clock stage
+estimate the same way (off by default, so that r19 rebuilds as it was):
+trial layout r20 with it got a trunk of 16 buffers (15 at r19) and reads
+the crossing -0.026 ns at slow and +0.083 ns at fast with sign-off's
+parasitics, inside the plan's 0.1 ns; seven SRAMs stay outside their
+windows there, lane 0 bank 0 clocked 0.059 ns after its read registers at
+slow, so the SRAM leads need more than the capacitance
+(``runs/r18_r19_release.rst``, section 7).
+
 The clock stage also keeps two sinks free on every leaf that clocks a
 register of ``aec_coef_wen``, for the ECO revision: a register of another
 unit on such a leaf moves to the nearest leaf of the same clock root with

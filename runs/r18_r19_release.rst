@@ -380,3 +380,76 @@ The strict antenna deck found no marker on either revision's GDS (its
 failing case failed as it must). ``make signoff`` ended at 22:44:54 after
 100 min 40 s (lanes 5,729 s and 5,766 s side by side) with exit status 2,
 from the two failed steps above; both sign-off verdicts are PASS.
+
+7 The crossing's offset: cause, and trial layout r20
+=====================================================
+
+At r19 the clock report put the mean ``axi_clk`` arrival at the crossing
+registers -0.043 ns from ``clk``'s at slow on the placement estimate and
+-0.188 ns with sign-off's parasitics. Read on one path, with both
+parasitics (``report_checks -format full_clock_expanded``, slow corner,
+the same register), the two agree from the ``clk`` pin to the fourth tree
+level and then part at every level: 8.790 against 8.808 ns at
+``clkbuf_4_0_0_clk``, 9.606 against 9.724 at ``clkbuf_8_0__f_clk``,
+10.723 against 10.978 at the flop's clock pin. ``axi_clk``'s side, fifteen
+``sg13g2_buf_4`` of about 0.119 ns each, is the same in both. The
+tree's nets carry more capacitance when extracted: ``clknet_4_0_0_clk``
+(1,003 um routed, 993 um half-perimeter) 0.1325 pF estimated and 0.1649 pF
+from sign-off's slow SPEF. That SPEF's capacitance unit is 1.12 pF, the
+fast one's 0.88 pF and the typical one's 1 pF, over the same values: the
+sign-off command scales the kit's extraction to the corner (its timing
+topic: slow with maximum RC, fast with minimum). The flow's estimate took
+the platform's nominal capacitance at both corners, and routed wire of the
+clock nets lies on all four signal layers (Metal2 58.3 mm, Metal3 54.4,
+Metal4 47.1, Metal5 42.7 of the ``clk`` tree's nets), whose nominal values
+the estimate uses.
+
+The clock report, estimating at nominal capacitance times 1.12 at slow
+and 0.88 at fast (``flow/corner_rc.tcl``), reads r19's crossing at -0.140
+and +0.025 ns, against -0.188 and +0.016 extracted; scaling only the wire
+class values (``set_wire_rc``) changed nothing (-0.045), since the
+estimate takes the layers' values. From commit 04c2add the clock report
+estimates that way (so CI judges the crossing as sign-off does); on r19 it
+ends ``CLOCK REPORT OPEN: 6 faults`` on the estimate (the crossing at
+-0.140 ns and five SRAMs), and its three failing cases still fail (7, 88
+and 11 faults, 7, 82 and 11 of them not on the open-item list).
+
+Trial layout r20 (``make aec-layout AEC_CORNER_RC=1`` at commit 00cc342,
+which has the clock stage estimate the same way; synthesis of r19;
+4 min 46 s at six threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r19
+     - r20
+   * - ``axi_clk`` trunk (flow, at the stage's estimate)
+     - 15 buffers, -0.045 / -0.019 ns
+     - 16 buffers, -0.010 / +0.079 ns
+   * - crossing with sign-off's parasitics, slow / fast
+     - -0.188 / +0.016 ns
+     - -0.026 / +0.083 ns
+   * - SRAMs outside their windows, extracted, slow
+     - 6 (lane 0 bank 0 at -0.062 ns)
+     - 7 (lane 0 bank 0 at -0.059 ns)
+   * - SRAM clock repeaters
+     - 17
+     - 13
+   * - global route, total over capacity (flow's congestion report)
+     - 47 tracks
+     - 27 tracks
+   * - router violations, routing and repair
+     - 0
+     - 0
+   * - setup / hold (``signoff run --only slack,clocks``)
+     - +0.338 / +0.046 ns
+     - +0.314 / +0.055 ns; clocks 16 of 16 passed
+
+With the default (``AEC_CORNER_RC`` unset) the flow of commit 00cc342
+rebuilt r19's final DEF byte for byte. r20 closes the crossing inside the
+plan's 0.1 ns at both corners, but its SRAM leads miss as r19's do, so it
+was not taken as the closing layout: the release runs of a new layout (two
+runs of the extra rules of about three hours each and the sign-off of both
+revisions) would not have ended inside this session. The next layout
+should take ``AEC_CORNER_RC=1`` and rework the SRAM leads.
