@@ -255,8 +255,20 @@ ideal.
      - 0
      - 129,391 placed, fill aside
      - not measured
+   * - r20
+     - 00cc342, ``AEC_CORNER_RC=1``
+     - routed, repaired, streamed; trial of the clock stage at sign-off's
+       corner capacitance, not taken (no ECO revision, no whole sign-off)
+     - +0.314 (sign-off ``--only slack,clocks``)
+     - 0.00 (same run)
+     - +0.055 fast (same run)
+     - 27 tracks (flow's congestion report total; 47 at r19 by the same
+       count)
+     - 0
+     - not counted
+     - not measured
 
 Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
 and has no row.
 Runs r16, a1 to a3 and r17 are recorded in ``r16_r17_closure.rst``, and
-r18a, r18 and r19 in ``r18_r19_release.rst``.
+r18a, r18, r19 and the trial r20 in ``r18_r19_release.rst``.
