@@ -239,6 +239,27 @@ aec-eco-room-bad:
 	fi
 	grep -F 'ECO ROOM CHECK FAILED' $(AEC_FLOW_DIR)/eco_room_bad.check
 
+# Worst path of each timing class, one session a mode and corner, with
+# the parasitics of a sign-off run (AEC_SPEF_DIR)
+AEC_PATHS_DIR ?= $(AEC_FLOW_DIR)/limiting_paths
+.PHONY: aec-limiting-paths aec-eco-limiting-paths
+aec-limiting-paths:
+	test -n "$(AEC_SPEF_DIR)" || { echo "aec-limiting-paths: set AEC_SPEF_DIR"; exit 1; }
+	mkdir -p $(AEC_PATHS_DIR)
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C;; typ) spef=typ_1p20V_25C;; fast) spef=fast_1p32V_m40C;; esac; \
+	    AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_SPEF=$(AEC_SPEF_DIR)/$$spef.spef \
+	    AEC_CORNER=$$corner AEC_MODE=$$mode \
+	      $(LAYPNR) -threads 4 -exit scripts/limiting_paths.tcl > $(AEC_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { echo "limiting paths failed: $(AEC_PATHS_DIR)/$${mode}_$$corner.log"; exit 1; }; \
+	  done; \
+	done
+
+aec-eco-limiting-paths:
+	$(MAKE) --no-print-directory aec-limiting-paths AEC_FINAL_DIR=$(AEC_ECO_RESULTS) \
+	  AEC_PATHS_DIR=$(AEC_FLOW_DIR)/eco_limiting_paths AEC_SPEF_DIR=$(AEC_SPEF_DIR)
+
 # Global route usage drawn from the router's guides
 aec-congestion-picture:
 	tclsh flow/congestion_map.tcl $(AEC_RESULTS)/route.guide $(AEC_FLOW_DIR)/congestion.png
