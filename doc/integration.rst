@@ -19,15 +19,17 @@ TopMetal1. TopMetal2 is free for the chip above the whole block.
 The input stream pins lie on the west edge and the output stream pins on the
 east edge, both within the spine (y 804.48 to 1,206.685 um). The AXI4-Lite
 pins, the clocks and the resets enter on the north edge at the mouth of
-channel 2 (x 1,478.78 to 1,729.82 um), and the test pins leave on the south
+channel 2 (x 1,479.74 to 1,728.86 um), and the test pins leave on the south
 edge at the same place. Every pin is a rectangle 0.20 um wide along the edge
 and 0.72 um deep.
 
-The pins are listed below as placed in layout r15, where both revisions agree.
-Pins are frozen and later layouts keep these figures. A span runs along the
-edge from the low side of the first pin to the high side of the last, in x
-from the die's west edge on the north and south edges and in y from the die's
-south edge on the west and east edges.
+The pins are listed below as placed in layout r19, where both revisions agree
+(abstract views of the sign-off run of layout r19, ``make signoff`` at commit
+9a37e14). The layout keeps each group within the range of its edge, but the
+places themselves are not fixed, and they differ from those of layout r15. A
+span runs along the edge from the low side of the first pin to the high side
+of the last, in x from the die's west edge on the north and south edges and
+in y from the die's south edge on the west and east edges.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -40,88 +42,88 @@ south edge on the west and east edges.
    * - north
      - ``clk``, ``axi_clk``
      - 2
-     - Metal2
-     - 1,647.74 to 1,656.58
+     - Metal2, Metal4
+     - 1,646.30 to 1,653.70
    * - north
      - ``rst_n``, ``axi_rst_n``
      - 2
-     - Metal4, Metal2
-     - 1,647.74 to 1,649.38
+     - Metal4
+     - 1,646.30 to 1,660.90
    * - north
      - ``s_axil_awprot``, ``s_axil_arprot``
      - 6
      - Metal2, Metal4
-     - 1,483.58 to 1,486.66
+     - 1,485.02 to 1,488.10
    * - north
      - ``s_axil_wstrb``
      - 4
      - Metal2, Metal4
-     - 1,649.18 to 1,656.58
+     - 1,647.74 to 1,650.82
    * - north
      - AXI4-Lite valid, ready and response pins
      - 14
      - Metal2, Metal4
-     - 1,650.62 to 1,662.34
+     - 1,649.18 to 1,660.90
    * - north
      - ``s_axil_awaddr``
      - 12
      - Metal2
-     - 1,663.58 to 1,679.62
+     - 1,662.14 to 1,678.18
    * - north
      - ``s_axil_araddr``
      - 12
      - Metal4
-     - 1,663.58 to 1,679.62
+     - 1,662.14 to 1,678.18
    * - north
      - ``s_axil_wdata``
      - 32
      - Metal2
-     - 1,680.86 to 1,725.70
+     - 1,679.42 to 1,724.26
    * - north
      - ``s_axil_rdata``
      - 32
      - Metal4
-     - 1,680.86 to 1,725.70
+     - 1,679.42 to 1,724.26
    * - south
      - ``scan_in``
      - 16
      - Metal2
-     - 1,483.58 to 1,505.38
+     - 1,485.02 to 1,506.82
    * - south
      - ``scan_en``
      - 1
      - Metal2
-     - 1,575.74 to 1,575.94
+     - 1,598.78 to 1,598.98
    * - south
      - ``scan_out``
      - 16
      - Metal2
-     - 1,703.90 to 1,725.70
+     - 1,624.70 to 1,646.50
    * - south
      - ``test_mode``
      - 1
-     - Metal4
-     - 1,725.50 to 1,725.70
+     - Metal2
+     - 1,724.06 to 1,724.26
    * - west
      - ``in_valid``, ``in_ready``, ``in_tag``
      - 5
      - Metal3
-     - 956.66 to 970.72
+     - 839.48 to 844.72
    * - west
      - ``in_data``
      - 24
      - Metal3
-     - 1,078.88 to 1,108.06
+     - 809.24 to 838.42
    * - east
      - ``out_valid``, ``out_ready``, ``out_tag``
      - 4
      - Metal3
-     - 1,070.06 to 1,079.08
+     - 911.30 to 920.32
    * - east
      - ``out_data``
      - 24
      - Metal3
-     - 1,121.72 to 1,150.90
+     - 923.90 to 953.08
 
 In all there are 207 signal pins: 116 on the north edge, 34 on the south, 29
 on the west and 28 on the east. Buses keep their bit order along the edge. The
@@ -172,28 +174,37 @@ clock pin of one register whose arrival lies nearest the mean of the
 rising-edge flip-flops of its clock at every corner (SRAMs and clock gates
 are left out). The ``axi_clk`` tree has a trunk of buffers below its pin so
 that its mean arrival at the crossing registers matches that of ``clk``.
-The arrivals depend on the clock tree and are given below for layout r17,
-where the ECO revision has the same figures (sign-off's figures and the
-clock report, both with extracted parasitics).
+The arrivals depend on the clock tree and are given below for layout r19.
+They come from the clock report with the extracted parasitics of the
+sign-off run of layout r19, and sign-off's own figures of that run agree.
+The ECO revision's figures are the same to within 1 ps, and the table gives
+them where they differ.
 
-.. list-table:: Clock arrival after the pin, layout r17
+.. list-table:: Clock arrival after the pin, layout r19
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - mean ``clk`` arrival at its 15,487 flops (15,495 in the ECO revision)
-     - 2.484 ns
-     - 1.048 ns
+     - 2.693 ns
+     - 1.088 ns
    * - ``clk`` arrival, least to most
-     - 2.343 to 2.715 ns
-     - 0.976 to 1.110 ns
+     - 2.554 to 2.923 ns (2.924 ns in the ECO revision)
+     - 1.022 to 1.150 ns
    * - mean ``axi_clk`` arrival at its 354 flops
-     - 2.455 ns
-     - 1.066 ns
+     - 2.522 ns
+     - 1.094 ns
    * - mean ``axi_clk`` less mean ``clk`` at the crossing registers
-     - -0.032 ns
-     - +0.021 ns
+     - -0.188 ns (-0.189 ns in the ECO revision)
+     - +0.016 ns
+
+At layout r19 the mean ``axi_clk`` arrival at the crossing registers is
+0.188 ns ahead of ``clk``'s at the slow corner, more than the 0.1 ns that
+the block's clock report allows. Sign-off times the paths between the clocks
+with these arrivals and the 100 ps allowance, and they meet setup and hold
+at every corner. The offset is an open item of the block (``axi_clk_offset`` in
+``signoff/pending``).
 
 3 Resets
 ========
@@ -234,13 +245,14 @@ Every port is timed against one clock at its external delay. For an input
 this is the latest arrival at the pin after the clock edge, and for an output
 the time that the chip's logic needs from the pin to the next edge. The
 budgets count from the mean clock arrival at the registers (section 2). At
-layout r17 a 2.8 ns input budget allows the input to arrive up to 2.8 ns
-after the edge reaches the mean register, which is 2.484 ns (slow) or
-1.048 ns (fast) after it reaches the ``clk`` pin. The minimum delay is 0.0 ns
-for every port in both modes. An input must not change before the edge has
-reached the block's registers, about one insertion delay after the clock pin,
-and the Liberty views show this as a hold requirement at the pin. The budgets
-are set in ``constraints/aec_func.sdc`` and ``constraints/aec_shift.sdc``.
+layout r19 a 2.8 ns input budget allows the input to arrive up to 2.8 ns
+after the edge reaches the mean register, which is 2.693 ns (slow) or
+1.088 ns (fast) after it reaches the ``clk`` pin in both revisions. The
+minimum delay is 0.0 ns for every port in both modes. An input must not
+change before the edge has reached the block's registers, about one
+insertion delay after the clock pin, and the Liberty views show this as a
+hold requirement at the pin. The budgets are set in
+``constraints/aec_func.sdc`` and ``constraints/aec_shift.sdc``.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -340,12 +352,13 @@ the 100 ps of section 2. ``scan_en`` reaches every flop through a buffer tree
 of fanout 8 or less, and each scan input has its own buffer.
 
 The chains are stitched by location after global placement, and their
-lengths depend on the layout. The table gives them for layout r17, counted
-on the final DEF of each revision. In the ECO revision each of the eight new
-registers joins the chain just ahead of its band's ``adapt`` register, and
-all eight are on chain 2 (on chain 3 at layout r15).
+lengths depend on the layout. The table gives them for layout r19, counted
+by the scan chain check on the final DEF of each revision. In the ECO
+revision each of the eight new registers joins the chain just ahead of its
+band's ``adapt`` register, and all eight are on chain 3 (on chain 2 at
+layout r17).
 
-.. list-table:: Chain lengths in flops, layout r17
+.. list-table:: Chain lengths in flops, layout r19
    :header-rows: 1
 
    * - chain
@@ -363,11 +376,11 @@ all eight are on chain 2 (on chain 3 at layout r15).
    * - 2
      - ``clk``
      - 1,033
-     - 1,041
+     - 1,033
    * - 3
      - ``clk``
      - 1,032
-     - 1,032
+     - 1,040
    * - 4
      - ``clk``
      - 1,033
@@ -422,7 +435,7 @@ all eight are on chain 2 (on chain 3 at layout r15).
      - 15,849
 
 The longest chain sets the shift length, 1,033 cycles in the base revision
-and 1,041 in the ECO revision at layout r17.
+and 1,040 in the ECO revision at layout r19.
 
 6 Power
 =======
@@ -485,28 +498,29 @@ drop down to the feed points add, and they share the 3 %. The block takes
      - limit
      - block share
      - chip share
-     - block, base, r17
-     - block, ECO revision, r17
+     - block, base, r19
+     - block, ECO revision, r19
    * - ``VDD``
      - 3.0 %
      - 1.0 % (12 mV)
      - 2.0 % (24 mV)
-     - 2.38 mV (0.20 %)
-     - 2.38 mV (0.20 %)
+     - 2.30 mV (0.19 %)
+     - 2.30 mV (0.19 %)
    * - ``VSS``
      - 3.0 %
      - 1.0 % (12 mV)
      - 2.0 % (24 mV)
-     - 2.02 mV (0.17 %)
-     - 2.02 mV (0.17 %)
+     - 1.64 mV (0.14 %)
+     - 1.64 mV (0.14 %)
 
-The measured drops are worst cases from the feed points at 91.9 mW, the
-power at the typical corner with simulated switching activity (layout r17,
-both revisions). The chip must keep its own grid's static drop from its
-supply to the feed points within 2.0 % on each rail. A chip grid with
-TopMetal2 straps coarser than 200 um, or crossing the TopMetal1 straps at
-other places, feeds the block at other points, and the block's drop must then
-be checked again from those points.
+The measured drops are worst cases from the feed points at the power at the
+typical corner with simulated switching activity, 90.5 mW in the base
+revision and 90.6 mW in the ECO revision (sign-off run of layout r19). The
+chip must keep its own grid's static drop from its supply to the feed points
+within 2.0 % on each rail. A chip grid with TopMetal2 straps coarser than
+200 um, or crossing the TopMetal1 straps at other places, feeds the block at
+other points, and the block's drop must then be checked again from those
+points.
 
 7 Hand-off views
 ================
@@ -600,9 +614,9 @@ freeze flags as in the base revision.
    * - scan flops
      - 15,841
      - 15,849
-   * - chain 2, layout r17
-     - 1,033 flops
-     - 1,041 flops
+   * - chain 3, layout r19
+     - 1,032 flops
+     - 1,040 flops
    * - other chains
      - as in section 5
      - the same as the base
@@ -610,7 +624,8 @@ freeze flags as in the base revision.
      - ``make aec-views``, ``build/aec/views``
      - ``make aec-eco-views``, ``build/aec_eco/views``
 
-The clock arrivals, the supply drop and the port budgets of the two revisions
-are the same at layout r17; the port slacks differ by 36 ps at most
-(``out_data`` at the fast corner, ``doc/limiting_paths.rst``). A core reset clears ``held`` with the other band
-state.
+The supply drop and the port budgets of the two revisions are the same at
+layout r19, and their clock arrivals agree to within 1 ps (section 2). In the
+timing reports of the sign-off run of layout r19 the port slacks of the two
+revisions differ by 2.6 ps at most (``scan_in[8]``, setup at the slow
+corner). A core reset clears ``held`` with the other band state.
