@@ -26,7 +26,8 @@ and 0.72 um deep.
 The pins are listed below as placed in layout r19, where both revisions agree
 (abstract views of the sign-off run of layout r19, ``make signoff`` at commit
 9a37e14). The layout keeps each group within the range of its edge, but the
-places themselves are not fixed, and they differ from those of layout r15. A
+places themselves are not fixed, and they differ from those of layout r15. The chip
+takes them from the LEF view of the layout that it integrates. A
 span runs along the edge from the low side of the first pin to the high side
 of the last, in x from the die's west edge on the north and south edges and
 in y from the die's south edge on the west and east edges.
