@@ -245,39 +245,46 @@ moved cells.
 5.2 Results
 -----------
 
-The figures below come from the closing layout r17 (``make aec-layout`` at
-commit d767bd8) and its ECO (``make aec-eco-layout`` at the same commit);
-the record is ``runs/r16_r17_closure.rst``.
+The figures below come from the closing layout r19 and its ECO, as rebuilt
+by ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+9a37e14 (final DEF of both revisions equal to r19's byte for byte); the
+record is ``runs/r18_r19_release.rst``.
 
-.. list-table:: ECO on layout r17
+.. list-table:: ECO on layout r19
    :header-rows: 1
 
    * - figure
      - value
    * - cells added
-     - 25: 8 registers, 8 multiplexers, 8 OR gates and 1 buffer on ``load``
+     - 26: 8 registers, 8 multiplexers, 8 OR gates, 1 buffer on ``load``
+       and 1 buffer that splits the scan enable of ``adapt[6]``
    * - cells moved
      - 0 (every other cell locked)
    * - nets routed again
-     - 62
+     - 55
    * - router violations after the ECO
      - 0
    * - flow worst setup slack, slow corner
-     - +0.49 ns, as in the base
+     - +0.42 ns, as in the base
    * - clock leaves of the new registers
-     - eight leaves (``clknet_leaf_`` 362, 370 to 372, 376, 377, 379 and
-       380), none over 8 sinks
+     - four leaves (``clknet_leaf_`` 389, 391, 393 and 395), none over 8
+       sinks
    * - registers, scan
-     - 15,849 on 16 chains; chain 2 holds 1,041; scan shift through all 16
+     - 15,849 on 16 chains; chain 3 holds 1,040; scan shift through all 16
        passed (``make aec-eco-checks``)
    * - equivalence with the patched RTL
      - the equivalence check exit 0, EQUIVALENT; a copy with one gate
        changed gives NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
        ``aec-eco-equiv-bad``)
    * - worst path into ``adapt[k]``, slow corner
-     - +3.882 ns, from +4.025 ns in the base (``doc/limiting_paths.rst``)
+     - +4.448 ns, from +4.645 ns in the base (``doc/limiting_paths.rst``)
    * - strict antenna check of the GDS
      - no marker (``make antenna-check-eco``)
+
+Three new registers share ``clknet_leaf_395_clk``, which then arrives
+0.095 ns later at slow, and the scan stitch into ``u_dtd.lane_nrm[15]``
+on that leaf keeps +0.199 ns of hold at slow (+0.338 ns in the base).
+At r17 the same script added 25 cells and routed 62 nets again.
 
 Slew repair at r17 put two inverters between band 0's hang counter and the
 gate ahead of ``adapt[0]``, so the script's search for the freeze input
