@@ -208,7 +208,7 @@ A reading of the constraints, floorplan, congestion map and run records
 after layout r15 found the items below. Each was taken at its cause on the
 frozen RTL. The closing layout was r17 with its ECO revision
 (``runs/r16_r17_closure.rst``) until CL-06 moved the macros apart; it is now
-r18 (``runs/r18_release.rst``).
+r19 (``runs/r18_r19_release.rst``).
 
 .. list-table:: Closure findings
    :header-rows: 1
@@ -254,7 +254,7 @@ r18 (``runs/r18_release.rst``).
      - The kit's extra DRC rules had never run.
      - Run once through the sign-off command on r15's base GDS.
      - ``signoff/aec_drc_extra.toml``: passed on r15 in 2 h 56 min; not
-       run on r17; run on both revisions of r18 (``runs/r18_release.rst``)
+       run on r17; run on both revisions of r18 (``runs/r18_r19_release.rst``)
    * - CL-06
      - Macros abutted: the strips of neighbouring columns along their long
        edges, each delay line's top edge on the north strips. The kit's
@@ -269,4 +269,17 @@ r18 (``runs/r18_release.rst``).
      - ``make macro-gap-check`` (CI): the kit's main deck on the macros
        apart (no marker beyond the masters' own) and abutted (1,224 Mn.b,
        must show markers); the kit's decks on r18's GDS in the whole and
-       extra-rule runs (``runs/r18_release.rst``)
+       extra-rule runs (``runs/r18_r19_release.rst``)
+   * - CL-07
+     - With extracted wires, ``axi_clk`` reached the crossing registers
+       0.188 ns ahead of ``clk`` at slow on r19, against 0.1 ns planned.
+       The clock stage balanced its trunk on an estimate at nominal
+       capacitance, and sign-off's slow corner takes 12 % more, which
+       slows ``clk``'s fourteen tree levels and leaves the trunk as it is.
+     - The clock report estimates at each corner's capacitance
+       (``flow/corner_rc.tcl``). ``AEC_CORNER_RC=1`` has the clock stage do
+       the same; the trial layout r20 with it reads -0.026 ns at slow and
+       +0.083 ns at fast. The closing layout r19 keeps the miss, listed.
+     - the clock report in CI (r19: -0.140 ns on the estimate, open as
+       ``axi_clk_offset``) and with sign-off's parasitics in ``make
+       signoff``; ``runs/r18_r19_release.rst``, section 7
