@@ -451,5 +451,14 @@ rebuilt r19's final DEF byte for byte. r20 closes the crossing inside the
 plan's 0.1 ns at both corners, but its SRAM leads miss as r19's do, so it
 was not taken as the closing layout: the release runs of a new layout (two
 runs of the extra rules of about three hours each and the sign-off of both
-revisions) would not have ended inside this session. The next layout
-should take ``AEC_CORNER_RC=1`` and rework the SRAM leads.
+revisions) would not have ended inside this session.
+
+The SRAM leads part from the estimate for another reason. On r19, lane 0
+bank 0's clock runs from a tree leaf through its own buffer and two
+repeaters over 960 um; its clock pin reads 2.818 ns at slow on the
+estimate at corner capacitance and 2.859 ns extracted, while a read
+register behind the lane's clock gate reads 2.583 and 2.509 ns, so the
+lead falls by about 0.11 ns once extracted. Leads that close once routed
+need a stage on the routed database that moves an SRAM's clock between
+tree nets on extracted wires. The next layout should take
+``AEC_CORNER_RC=1`` and such a stage.
