@@ -455,10 +455,12 @@ revisions) would not have ended inside this session.
 
 The SRAM leads part from the estimate for another reason. On r19, lane 0
 bank 0's clock runs from a tree leaf through its own buffer and two
-repeaters over 960 um; its clock pin reads 2.818 ns at slow on the
-estimate at corner capacitance and 2.859 ns extracted, while a read
-register behind the lane's clock gate reads 2.583 and 2.509 ns, so the
-lead falls by about 0.11 ns once extracted. Leads that close once routed
+repeaters over 960 um. At slow (late arrivals), its clock pin reads
+2.818 ns on the estimate at corner capacitance and 2.859 ns extracted,
+while two of its read registers behind the lane's clock gate
+(``read_q[0][30]`` and ``read_q[0][43]``) read 2.856 and 2.855 ns on the
+estimate and 2.773 and 2.789 ns extracted, so the lead falls by about
+0.11 ns once extracted. Leads that close once routed
 need a stage on the routed database that moves an SRAM's clock between
 tree nets on extracted wires. The next layout should take
 ``AEC_CORNER_RC=1`` and such a stage.
