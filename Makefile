@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks antenna-check antenna-check-eco antenna-check-bad ci signoff clean
+.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks antenna-check antenna-check-eco antenna-check-bad wells-check wells-check-eco wells-check-bad ci signoff clean
 
 all: lint bench
 
@@ -124,6 +124,23 @@ antenna-check-bad:
 	grep -E '^Ant\.b +Metal2-TopMetal2 +allowed .* at \(100\.715, ' $(ANTENNA_OUT)/bad/summary.log
 	! grep -E ' at \(140\.715, ' $(ANTENNA_OUT)/bad/summary.log
 
+# The kit's well rules on each revision's GDS as streamed, SRAMs included
+# (about 15 minutes and 4.5 GB each). Sign-off's copy of the layout keeps
+# the SRAMs' NWell rows without their ties and marks NW.b1 between them on
+# its black boxes; here the rows are tied and no marker may stand.
+WELLS_OUT ?= $(BUILD)/wells
+wells-check:
+	$(PYTHON) scripts/wells_drc.py --gds $(AEC_BUILD)/final/aec.gds --top aec --work $(WELLS_OUT)/aec
+
+wells-check-eco:
+	$(PYTHON) scripts/wells_drc.py --gds $(AEC_ECO_BUILD)/final/aec.gds --top aec --work $(WELLS_OUT)/aec_eco
+
+wells-check-bad:
+	mkdir -p $(WELLS_OUT)/bad
+	$(KLAYOUT_PYTHON) tests/cases/wells_bad.py $(WELLS_OUT)/bad/wells_bad.gds wells_bad
+	$(PYTHON) scripts/wells_drc.py --gds $(WELLS_OUT)/bad/wells_bad.gds --top wells_bad \
+	  --work $(WELLS_OUT)/bad --expect NW.b1
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -168,7 +185,7 @@ layout-checks: power-sources-check
 	  echo "route gate passed a layout with router violations"; exit 1; \
 	fi
 
-ci: function-checks macro-gap-check aec-layout goals-check layout-checks aec-eco-room aec-eco-room-bad antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
+ci: function-checks macro-gap-check wells-check-bad aec-layout goals-check layout-checks aec-eco-room aec-eco-room-bad antenna-check-bad xprop xprop-bad scan-shift scan-shift-bad \
     aec-equiv aec-equiv-bad aec-eco-synth aec-eco-layout aec-eco-equiv
 
 # Both revisions, side by side once the base layout is built: the base
@@ -185,12 +202,14 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec" \
                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
-               "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad"
+               "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad" \
+               "$(MAKE) --no-print-directory wells-check wells-check-bad"
 SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room aec-eco-room-bad" \
                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
                "signoff run signoff/aec_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec_eco" \
                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \
-                 AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics"
+                 AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics" \
+               "$(MAKE) --no-print-directory wells-check-eco"
 
 define signoff_lane
 	( start=$$(date +%s); failed=""; for step in $(2); do \
