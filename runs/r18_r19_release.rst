@@ -464,3 +464,30 @@ estimate and 2.773 and 2.789 ns extracted, so the lead falls by about
 need a stage on the routed database that moves an SRAM's clock between
 tree nets on extracted wires. The next layout should take
 ``AEC_CORNER_RC=1`` and such a stage.
+
+8 NW.b1 on the SRAM strips
+==========================
+
+Sign-off's well run on r19 (``wells.lyrdb`` of the whole run of section 4)
+holds 4,128 NW.b1 markers, 258 on each of the 16 strips that face another
+strip and none on the four at the die's west and east edges. Each marker
+spans the strip's width (145.9 um) between two NWell rows 1.66 um apart.
+Sign-off checks a copy of the layout (``drc/checked.gds``) in which no
+SRAM cell stands: inside a strip's outline it keeps NWell (130 shapes),
+Metal1 to Metal4 and the grid, but no Activ and no Cont, so the rows have
+no tie and each is a net of its own for the net-aware NW.b1 (1.8 um
+between NWells of different nets). Why the four outer strips carry no
+marker in that copy was not examined.
+
+The kit's main deck with the tables nwell and nbulay, deep mode, on the
+GDS that the flow streams, where the SRAM drawings are whole:
+
+.. code-block:: text
+
+   r19 base (by hand, 00:13 to 00:27):  no marker, 866 s, 4.5 GB
+   make wells-check      r19 base:       WELLS CHECK PASSED: no marker of the well rules
+   make wells-check-bad  two untied NWells 1.0 um apart:
+                                         WELLS CHECK FAILED as it must: 1 NW.b1 markers
+
+``make wells-check`` and ``wells-check-eco`` (``scripts/wells_drc.py``)
+now run in ``make signoff``, and the failing case in CI.
