@@ -484,7 +484,7 @@ GDS that the flow streams, where the SRAM drawings are whole:
 
 .. code-block:: text
 
-   r19 base (by hand, 00:13 to 00:27):  no marker, 866 s, 4.5 GB
+   r19 base, the deck alone (00:13-00:27): no marker, 866 s, 4.5 GB
    make wells-check      r19 base:       WELLS CHECK PASSED: no marker of the well rules
    make wells-check-bad  two untied NWells 1.0 um apart:
                                          WELLS CHECK FAILED as it must: 1 NW.b1 markers
