@@ -486,6 +486,7 @@ GDS that the flow streams, where the SRAM drawings are whole:
 
    r19 base, the deck alone (00:13-00:27): no marker, 866 s, 4.5 GB
    make wells-check      r19 base:       WELLS CHECK PASSED: no marker of the well rules
+   make wells-check-eco  r19 ECO:        WELLS CHECK PASSED: no marker of the well rules
    make wells-check-bad  two untied NWells 1.0 um apart:
                                          WELLS CHECK FAILED as it must: 1 NW.b1 markers
 
