@@ -315,10 +315,25 @@ four leaves with three free sinks each.
      - 19:48
      - stopped at 19:56
      - stopped when r19 replaced r18, before the extra deck ended
-   * - r19, both revisions
-     - not run
-     -
-     -
+   * - r19 base (commit e47d926)
+     - 23:02
+     - 2 h 56 min (10,561 s)
+     - PASS; the extra deck's report holds no marker
+   * - r19 ECO revision (commit e47d926)
+     - 23:02
+     - 2 h 57 min (10,602 s)
+     - PASS; the extra deck's report holds no marker
+
+The two r19 runs went side by side on two threads each, with about 23 GB
+held between them. The excerpt of the r19 ECO revision's run (the base's
+differs only in its time):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10600 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   Number of DRC errors for maximum rule set: 0          (the extra deck's log)
 
 The excerpt of the r18 base run:
 
