@@ -254,7 +254,8 @@ r19 (``runs/r18_r19_release.rst``).
      - The kit's extra DRC rules had never run.
      - Run once through the sign-off command on r15's base GDS.
      - ``signoff/aec_drc_extra.toml``: passed on r15 in 2 h 56 min; not
-       run on r17; run on both revisions of r18 (``runs/r18_r19_release.rst``)
+       run on r17; passed on r18's base; passed on both revisions of r19,
+       no marker (``runs/r18_r19_release.rst``, section 5)
    * - CL-06
      - Macros abutted: the strips of neighbouring columns along their long
        edges, each delay line's top edge on the north strips. The kit's
