@@ -507,3 +507,65 @@ GDS that the flow streams, where the SRAM drawings are whole:
 
 ``make wells-check`` and ``wells-check-eco`` (``scripts/wells_drc.py``)
 now run in ``make signoff``, and the failing case in CI.
+
+9 Release 1.0: ``make signoff --release`` on r19 from a clean clone
+====================================================================
+
+A clean clone of commit baf8431 in a fresh folder beside the project, its
+``build`` linked to an empty folder under /var/cache and HOME an empty
+folder, ran ``make signoff SIGNOFF_FLAGS=--release`` from 02:12:28 on
+2026-12-25, alone on the machine. Synthesis and the base layout were done
+at 02:17:32, the ECO revision at 02:20:58. Both final DEFs equal r19's
+byte for byte, and both GDS equal r19's apart from their time stamps:
+
+.. code-block:: text
+
+   SAME: 17029137 records equal; 287 time stamps differ (BGNLIB, BGNSTR)    base
+   SAME: 17032066 records equal; 287 time stamps differ (BGNLIB, BGNSTR)    ECO revision
+
+Both sign-offs ran with the release bars:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 601 s
+   PASS  drc          3 of 3 items passed, 1790 s
+   PASS  lvs          11 of 11 items passed, 1734 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  frozen       7 of 7 items passed, 586 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aec_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table:: Release figures at r19
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO revision
+   * - setup slack, func, slow
+     - +0.33759 ns
+     - +0.33746 ns
+   * - hold slack, fast
+     - +0.04561 ns
+     - +0.04562 ns
+   * - power, typical, simulated activity
+     - 90.54 mW
+     - 90.57 mW
+   * - placed cells
+     - 129,391
+     - 129,417
+
+The own steps of both lanes all passed: floorplan and scan-chain checks,
+``CLOCK REPORT OPEN: 10 faults, each of a kind listed in signoff/pending``
+with sign-off's parasitics in each revision, the ECO room check open on
+its listed miss, the route gate, the four-state and scan-shift
+simulations (all 16 chains in each revision), the equivalence of each
+routed netlist with its RTL (EQUIVALENT, exit 0; the faulty copies
+NOT-EQUIVALENT), both revisions' views with each mode SDC read back at
+every corner, the strict antenna deck (0 markers on both GDS) and the
+well rules with the SRAMs whole (no marker on both GDS), each failing
+case failing as it must. ``make signoff`` ended with exit status 0 at
+04:04:30, after 112 min 2 s (lanes 6,237 s and 6,418 s side by side).

@@ -247,7 +247,7 @@ ideal.
      - not measured
    * - r19
      - e8fd913
-     - routed, repaired, streamed; candidate closing layout
+     - routed, repaired, streamed; closing layout of release 1.0
      - +0.338 (sign-off)
      - 0.00 (sign-off)
      - +0.046 fast, both modes (sign-off)
