@@ -27,7 +27,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # at each corner, times 1.12 at slow and 0.88 at fast (flow/corner_rc.tcl),
 # in place of the nominal one: at r19 the trunk, balanced at nominal
 # capacitance, left axi_clk 0.188 ns ahead of clk at slow once extracted.
-# Off by default, so that the closing layout r19 rebuilds as it was.
+# AEC_CORNER_RC=0 rebuilds release 1.0's layout r19 as it was.
 if {[info exists ::env(AEC_CORNER_RC)] && $::env(AEC_CORNER_RC) eq "1"} {
   source [file join [file dirname [info script]] corner_rc.tcl]
   set count [aec_corners_rc $::clock_done::corners]
@@ -551,6 +551,93 @@ while {$added < $::clock_done::max_trunk && [lindex $gaps 0] < 0} {
 }
 utl::info FLW 962 [format "axi_clk delay trunk of %d %s: mean axi_clk less clk at the crossings %s ns" \
   $added $::clock_done::trunk_cell [join [lmap gap $gaps {format %+.3f $gap}] " / "]]
+
+# Finer last step
+#
+# One trunk buffer moves the crossing by about 0.12 ns at slow and 0.06 ns
+# at fast, so at trial layout r20 only one trunk length met 0.1 ns at both
+# corners, with 17 ps to spare at fast. A smaller cell, either after the
+# trunk or in place of its last buffer, then brings the worse corner's gap
+# down to the least that any of them gives, which is the middle of the range
+# in which both corners pass. Each candidate is tried on the estimate and
+# taken out again.
+proc ::clock_done::worst_gap {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
+}
+
+proc ::clock_done::trunk_end {block} {
+  set net [[$block findBTerm axi_clk] getNet]
+  set last ""
+  for {set level 0} {$level < 64} {incr level} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^axi_clk_(trunk|trim)} [$inst getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    set last $next
+    set net [[$next findITerm X] getNet]
+  }
+  list $last $net
+}
+
+# A trial cell goes again with its loads back on its input net
+proc ::clock_done::take_out {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16
+                sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set choice [list [::clock_done::worst_gap $gaps] keep "" $gaps]
+foreach cell $trim_cells {
+  lassign [::clock_done::trunk_end $block] last end_net
+  set location [list $trunk_x [expr {$trunk_y - $added * $::clock_done::trunk_pitch}]]
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$end_net getName]] \
+                -location $location -buffer_name axi_clk_trim -net_name axi_clk_trim]
+  set inst [$block findInst [get_full_name $buffer]]
+  estimate_parasitics -placement
+  set trial [::clock_done::gaps]
+  if {[::clock_done::worst_gap $trial] < [lindex $choice 0]} {
+    set choice [list [::clock_done::worst_gap $trial] append $cell $trial]
+  }
+  ::clock_done::take_out $inst
+  if {$last ne "" && [string match axi_clk_trunk* [$last getName]]} {
+    set master [$last getMaster]
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [::clock_done::gaps]
+    if {[::clock_done::worst_gap $trial] < [lindex $choice 0]} {
+      set choice [list [::clock_done::worst_gap $trial] replace $cell $trial]
+    }
+    $last swapMaster $master
+  }
+}
+lassign $choice worst action cell gaps
+lassign [::clock_done::trunk_end $block] last end_net
+switch $action {
+  append {
+    set location [list $trunk_x [expr {$trunk_y - $added * $::clock_done::trunk_pitch}]]
+    insert_buffer -buffer_cell $cell -net [get_nets [$end_net getName]] \
+      -location $location -buffer_name axi_clk_trim -net_name axi_clk_trim
+  }
+  replace {
+    $last swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
+estimate_parasitics -placement
+set gaps [::clock_done::gaps]
+utl::info FLW 978 [format "axi_clk trunk's last step: %s%s, mean axi_clk less clk at the crossings %s ns" \
+  $action [expr {$cell eq "" ? "" : " $cell"}] [join [lmap gap $gaps {format %+.3f $gap}] " / "]]
 
 # ----------------------------------------------------------------------------
 # Constraints against the tree, then repair

@@ -96,8 +96,9 @@ export CTS_ARGS             = -sink_clustering_enable \
 # skipped and clock_done.tcl repairs once the constraints are read again.
 # The SRAMs' hold times of 0.8 to 0.9 ns at the slow corner want margin.
 # AEC_CORNER_RC=1 has the clock stage estimate at sign-off's corner
-# capacitance (flow/clock_done.tcl); off for the closing layout r19.
-export AEC_CORNER_RC         ?= 0
+# capacitance (flow/clock_done.tcl); release 1.0 (layout r19) was built
+# with 0.
+export AEC_CORNER_RC         ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(AEC_FLOW)/clock_done.tcl
 export HOLD_SLACK_MARGIN      = 0.1
