@@ -54,6 +54,9 @@ report_tns -digits 3
 
 remove_fillers
 
+# SRAM clock leads and the axi_clk trunk, set on the extracted wires
+source [file join [file dirname [info script]] route_clocks.tcl]
+
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -98,6 +101,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+unset_dont_touch $::route_clocks::held_cells
+unset_dont_touch $::route_clocks::held_nets
 
 # ----------------------------------------------------------------------------
 # Changed cells
@@ -168,6 +174,10 @@ utl::info FLW 972 "[dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $reports/6_0_route_repair_drc.rpt -verbose 1
 check_antennas -report_file $reports/6_0_route_repair_antennas.log
+
+# The leads once more, on the repaired layout's wires
+::route_clocks::extract $results/6_0_route_repaired
+::route_clocks::report $srams
 
 # ----------------------------------------------------------------------------
 # Fill and save
