@@ -172,7 +172,7 @@ layout-checks: power-sources-check
 	$(MAKE) --no-print-directory aec-floorplan-check aec-floorplan-check-bad
 	$(MAKE) --no-print-directory aec-scan-check aec-scan-check-bad
 	$(MAKE) --no-print-directory aec-clock-report AEC_CLOCK_STAGE=6_final
-	$(MAKE) --no-print-directory aec-clock-report-bad aec-clock-slew-bad aec-clock-window-bad
+	$(MAKE) --no-print-directory aec-clock-report-bad aec-clock-slew-bad aec-sram-late-bad aec-sram-late-fix
 	$(PYTHON) scripts/route_gate.py $(AEC_REPAIR_REPORTS)/6_finish.rpt signoff/pending \
 	  $(AEC_REPORTS)/5_route_drc.rpt $(AEC_REPAIR_REPORTS)/6_0_route_repair_drc.rpt
 	if $(PYTHON) flow/scale_spef.py tests/cases/scale_spef_bad.spef 1.12 $(BUILD)/scale_spef_bad.spef \

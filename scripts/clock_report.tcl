@@ -9,27 +9,30 @@ set sram_lead_plan {0.150 0.250}
 set corner_of_plan slow
 set lead_corners   {slow fast}
 set slack_margin   0.050
+set least_lead     0.050
 
 # Sessions as mode, corner and the parts that each one reports
 set sessions {
   func  slow {tree sram slew}
   func  typ  {slew}
   func  fast {tree sram slew}
-  shift slow {slew}
+  shift slow {slew sram}
   shift typ  {slew}
-  shift fast {slew}
+  shift fast {slew sram}
 }
 set mode_sdcs  [dict create func $root/constraints/aec_func.sdc shift $root/constraints/aec_shift.sdc]
 set extraction {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
 # ----------------------------------------------------------------------------
-# Layout, parasitics and lead windows
+# Layout and parasitics
 # ----------------------------------------------------------------------------
 
 # AEC_ODB or AEC_DEF names the layout and AEC_CLOCK_WORK the folder for the
 # sessions' logs. AEC_SPEF_DIR holds one SPEF a corner, named by the
-# extraction corner (slow_1p08V_125C.spef); without it the sessions estimate
-# the wires from the placement. AEC_LEAD_WINDOWS replaces the window table.
+# extraction corner (slow_1p08V_125C.spef). Without it, AEC_CLOCK_EXTRACT=1
+# extracts the routed layout first, scaled at each corner as sign-off
+# scales its capacitance; otherwise the sessions estimate the wires from
+# the placement.
 if {![info exists ::env(AEC_ODB)] && ![info exists ::env(AEC_DEF)]} {
   puts "clock_report: set AEC_ODB or AEC_DEF"
   exit 1
@@ -48,20 +51,15 @@ file mkdir $work
 set spef_dir ""
 if {[info exists ::env(AEC_SPEF_DIR)] && $::env(AEC_SPEF_DIR) ne ""} {
   set spef_dir $::env(AEC_SPEF_DIR)
-}
-
-set window_file $root/flow/sram_lead_windows.tcl
-if {[info exists ::env(AEC_LEAD_WINDOWS)]} {
-  set window_file $::env(AEC_LEAD_WINDOWS)
-}
-if {![file exists $window_file]} {
-  puts "clock_report: no window table $window_file"
-  exit 1
-}
-source $window_file
-if {![info exists sram_lead_windows]} {
-  puts "clock_report: $window_file sets no sram_lead_windows"
-  exit 1
+} elseif {[info exists ::env(AEC_CLOCK_EXTRACT)] && $::env(AEC_CLOCK_EXTRACT) eq "1"} {
+  set spef_dir $work/parasitics
+  file mkdir $spef_dir
+  set ::env(AEC_SPEF_OUT) $spef_dir
+  if {[catch {exec [info nameofexecutable] -threads [ord::thread_count] -exit $scripts/clock_extract.tcl \
+                >& $work/extract.log} message]} {
+    puts "clock_report: extraction failed ($message, see $work/extract.log)"
+    exit 1
+  }
 }
 
 set faults 0
@@ -139,20 +137,20 @@ foreach {mode corner parts} $sessions {
 # SRAM lead and slacks
 # ----------------------------------------------------------------------------
 
-# Lead range of one SRAM at one corner in which every slack keeps the margin:
-# {least most}, or "" where a slack is missing. More lead moves slack ps for
-# ps from the SRAM input setup and the read-register hold to the
-# read-register setup and the SRAM input hold.
-proc lead_range {entry} {
+# Shift of the slow-corner lead over which one mode and corner keeps every
+# slack at the margin: {least most}, or "" where a slack is missing. More
+# lead moves slack ps for ps from the SRAM input setup and the
+# read-register hold to the read-register setup and the SRAM input hold.
+proc shift_range {entry} {
   global slack_margin
-  foreach key {lead read_setup read_hold input_setup input_hold} {
+  foreach key {read_setup read_hold input_setup input_hold} {
     set $key [dict get $entry $key]
     if {[set $key] eq ""} {
       return ""
     }
   }
-  list [expr {$lead + max($slack_margin - $read_setup, $slack_margin - $input_hold)}] \
-       [expr {$lead + min($read_hold - $slack_margin, $input_setup - $slack_margin)}]
+  list [expr {max($slack_margin - $read_setup, $slack_margin - $input_hold)}] \
+       [expr {min($read_hold - $slack_margin, $input_setup - $slack_margin)}]
 }
 
 proc shown {value} {
@@ -173,13 +171,19 @@ proc shown_range {range} {
   format "%.3f to %.3f" $least $most
 }
 
+set sram_sessions {}
+foreach {mode corner parts} $sessions {
+  if {"sram" in $parts} {
+    lappend sram_sessions $mode $corner
+  }
+}
 set macros {}
-foreach corner $lead_corners {
-  if {![dict exists $figures func $corner srams]} {
-    fault "func $corner: no SRAM figures"
+foreach {mode corner} $sram_sessions {
+  if {![dict exists $figures $mode $corner srams]} {
+    fault "$mode $corner: no SRAM figures"
     continue
   }
-  foreach name [dict keys [dict get $figures func $corner srams]] {
+  foreach name [dict keys [dict get $figures $mode $corner srams]] {
     if {$name ni $macros} {
       lappend macros $name
     }
@@ -187,20 +191,20 @@ foreach corner $lead_corners {
 }
 
 puts "SRAM clock lead (mean arrival at its read registers less that at A_CLK) and worst slacks (ns)"
-puts [format "%-44s  %-6s  %5s  %6s  %6s  %6s  %6s  %6s  %s" macro corner reads lead \
-  "read" "read" "input" "input" "range, all slacks at least [format %.3f $slack_margin]"]
-puts [format "%-44s  %-6s  %5s  %6s  %6s  %6s  %6s  %6s" "" "" "" "" setup hold setup hold]
-set ranges [dict create]
+puts [format "%-44s  %-5s  %-6s  %5s  %6s  %6s  %6s  %6s  %6s  %s" macro mode corner reads lead \
+  "read" "read" "input" "input" "shift, all slacks at least [format %.3f $slack_margin]"]
+puts [format "%-44s  %-5s  %-6s  %5s  %6s  %6s  %6s  %6s  %6s" "" "" "" "" "" setup hold setup hold]
+set shifts [dict create]
 foreach name $macros {
-  foreach corner $lead_corners {
-    if {![dict exists $figures func $corner srams $name]} {
-      fault "$name: no figures at $corner"
+  foreach {mode corner} $sram_sessions {
+    if {![dict exists $figures $mode $corner srams $name]} {
+      fault "$name: no figures in $mode at $corner"
       continue
     }
-    set entry [dict get $figures func $corner srams $name]
-    set range [lead_range $entry]
-    dict set ranges $name $corner $range
-    puts [format "%-44s  %-6s  %5d  %6s  %6s  %6s  %6s  %6s  %s" $name $corner [dict get $entry reads] \
+    set entry [dict get $figures $mode $corner srams $name]
+    set range [shift_range $entry]
+    dict set shifts $name $mode $corner $range
+    puts [format "%-44s  %-5s  %-6s  %5d  %6s  %6s  %6s  %6s  %6s  %s" $name $mode $corner [dict get $entry reads] \
       {*}[lmap key {lead read_setup read_hold input_setup input_hold} {shown [dict get $entry $key]}] \
       [shown_range $range]]
     foreach key {lead read_setup read_hold input_setup input_hold} text {
@@ -208,7 +212,7 @@ foreach name $macros {
       "no timed read path" "no timed read path" "no timed input pin" "no timed input pin"
     } {
       if {[dict get $entry $key] eq ""} {
-        fault "$name at $corner: $text"
+        fault "$name in $mode at $corner: $text"
         break
       }
     }
@@ -219,60 +223,67 @@ foreach name $macros {
 # Lead windows
 # ----------------------------------------------------------------------------
 
-set windows [dict create]
-dict for {name window} $sram_lead_windows {
-  if {$name ni $macros} {
-    fault "the window table names $name, which is no SRAM of this layout"
-  } elseif {[llength $window] != 2 || ![string is double -strict [lindex $window 0]] ||
-            ![string is double -strict [lindex $window 1]] || [lindex $window 0] > [lindex $window 1]} {
-    fault "the window table gives $name \"$window\", not {least most} in ns"
-  } else {
-    dict set windows $name $window
-  }
-}
-
+# Each SRAM leads its read registers by the least lead at slow and at fast,
+# and its slow-corner lead lies inside the plan's window narrowed to the
+# range in which its four slacks keep the margin at both corners in both
+# modes; where the two have nothing in common, inside that range alone. A
+# change to the tree is taken to shift the lead equally at both corners.
 puts ""
-puts "SRAM lead against its window at $corner_of_plan (ns): its own from the window table, else the plan's [join $sram_lead_plan { to }]"
-puts [format "%-44s  %7s  %-16s  %s" macro lead "range, both" window]
+puts "SRAM lead against its window at $corner_of_plan (ns): the plan's [join $sram_lead_plan { to }] narrowed by its slacks"
+puts [format "%-44s  %7s  %7s  %-16s  %-16s  %s" macro "lead" "at fast" "slack range" window ""]
 set outside {}
 foreach name $macros {
-
-  # The corners' ranges are intersected as they stand, although a change to
-  # the tree moves the lead at fast by about half as much as at slow.
+  set lead ""
+  set fast ""
+  if {[dict exists $figures func $corner_of_plan srams $name]} {
+    set lead [dict get $figures func $corner_of_plan srams $name lead]
+  }
+  if {[dict exists $figures func fast srams $name]} {
+    set fast [dict get $figures func fast srams $name lead]
+  }
   set both ""
-  foreach corner $lead_corners {
-    if {![dict exists $ranges $name $corner] || [dict get $ranges $name $corner] eq ""} {
+  foreach {mode corner} $sram_sessions {
+    if {![dict exists $shifts $name $mode $corner] || [dict get $shifts $name $mode $corner] eq ""} {
       set both ""
       break
     }
-    lassign [dict get $ranges $name $corner] least most
+    lassign [dict get $shifts $name $mode $corner] least most
     if {$both eq ""} {
       set both [list $least $most]
     } else {
       set both [list [expr {max($least, [lindex $both 0])}] [expr {min($most, [lindex $both 1])}]]
     }
   }
-  if {[dict exists $windows $name]} {
-    set window [dict get $windows $name]
-    set source "own window"
-  } else {
-    set window $sram_lead_plan
-    set source "planned window"
+  if {$lead eq "" || $fast eq "" || $both eq ""} {
+    puts [format "%-44s  %7s  %7s  -" $name [shown $lead] [shown $fast]]
+    continue
   }
-  set lead ""
-  if {[dict exists $figures func $corner_of_plan srams $name]} {
-    set lead [dict get $figures func $corner_of_plan srams $name lead]
+  foreach value [list $lead $fast] corner {slow fast} {
+    if {$value < $least_lead} {
+      lappend outside [format "SRAM %s leads its read registers by %.3f ns at %s, under the least lead of %.3f" \
+        $name $value $corner $least_lead]
+    }
+  }
+  set range [list [expr {$lead + [lindex $both 0]}] [expr {$lead + [lindex $both 1]}]]
+  set window [list [expr {max([lindex $sram_lead_plan 0], [lindex $range 0])}] \
+                   [expr {min([lindex $sram_lead_plan 1], [lindex $range 1])}]]
+  set source "the plan narrowed by its slacks"
+  if {[lindex $window 0] > [lindex $window 1]} {
+    set window $range
+    set source "its slacks' range, which misses the plan"
   }
   set verdict ""
-  if {$lead ne "" && ($lead < [lindex $window 0] || $lead > [lindex $window 1])} {
+  if {[lindex $window 0] > [lindex $window 1]} {
+    set verdict "no lead keeps its slacks"
+    lappend outside [format "SRAM %s leads its read registers by %.3f ns at %s, and no lead keeps its slacks at %.3f ns" \
+      $name $lead $corner_of_plan $slack_margin]
+  } elseif {$lead < [lindex $window 0] || $lead > [lindex $window 1]} {
     set verdict "outside"
+    lappend outside [format "SRAM %s leads its read registers by %.3f ns at %s, outside its window %.3f to %.3f (%s)" \
+      $name $lead $corner_of_plan {*}$window $source]
   }
-  puts [string trimright [format "%-44s  %7s  %-16s  %-14s  %s" $name [shown $lead] [shown_range $both] \
-    [format "%.3f to %.3f" {*}$window] $verdict]]
-  if {$verdict ne ""} {
-    lappend outside [format "SRAM %s leads its read registers by %.3f ns at %s, outside its %s %.3f to %.3f" \
-      $name $lead $corner_of_plan $source {*}$window]
-  }
+  puts [string trimright [format "%-44s  %7.3f  %7.3f  %-16s  %-16s  %s" $name $lead $fast \
+    [shown_range $range] [shown_range $window] $verdict]]
 }
 foreach text $outside {
   fault $text
