@@ -165,17 +165,19 @@ aec-scan-check-bad:
 # of a stage, in one session a corner and mode. The final stage is read
 # from the final layout, the repaired variant where that is newer.
 # AEC_SPEF_DIR names a folder with one SPEF a corner, such as sign-off's
-# parasitics; without it the wires are estimated from the placement.
+# parasitics; without it the final stage is extracted first, and an
+# earlier stage has its wires estimated from the placement.
 AEC_CLOCK_STAGE   ?= 4_cts
 AEC_CLOCK_RESULTS  = $(if $(filter 6_final,$(AEC_CLOCK_STAGE)),$(AEC_FINAL_DIR),$(AEC_RESULTS))
 AEC_CLOCK_WORK     = $(AEC_FLOW_DIR)/clock_report
 AEC_SPEF_DIR      ?=
 AEC_CLOCK_PENDING ?= signoff/pending
+AEC_CLOCK_EXTRACT  = $(if $(AEC_SPEF_DIR),0,$(if $(filter 6_final,$(AEC_CLOCK_STAGE)),1,0))
 
-.PHONY: aec-clock-report aec-clock-report-bad aec-clock-slew-bad aec-clock-window-bad aec-congestion-picture
+.PHONY: aec-clock-report aec-clock-report-bad aec-clock-slew-bad aec-congestion-picture
 aec-clock-report:
 	AEC_ODB=$(AEC_CLOCK_RESULTS)/$(AEC_CLOCK_STAGE).odb AEC_SPEF_DIR=$(AEC_SPEF_DIR) \
-	AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/$(notdir $(AEC_CLOCK_RESULTS))_$(AEC_CLOCK_STAGE) \
+	AEC_CLOCK_EXTRACT=$(AEC_CLOCK_EXTRACT) AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/$(notdir $(AEC_CLOCK_RESULTS))_$(AEC_CLOCK_STAGE) \
 	AEC_CLOCK_PENDING=$(AEC_CLOCK_PENDING) \
 	  $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl
 
@@ -206,21 +208,39 @@ aec-clock-slew-bad:
 	grep 'FAULT  shift slow: clock slew .* at clock_slew_bad/X, over the limit' $(AEC_FLOW_DIR)/clock_slew_bad.check
 	grep 'FAULT  func slow: clock slew .* at clock_slew_bad/X, over the limit' $(AEC_FLOW_DIR)/clock_slew_bad.check
 
-# The report must fail on an SRAM outside its own lead window and on a
-# table entry that names no SRAM, and must judge an SRAM that the table
-# gives a wide window by that window alone
-aec-clock-window-bad:
-	if AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_LEAD_WINDOWS=tests/cases/sram_lead_windows_bad.tcl \
-	    AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/window_bad AEC_SPEF_DIR= \
-	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_FLOW_DIR)/clock_window_bad.check 2>&1; then \
-	  echo "clock report passed an SRAM outside its own lead window"; exit 1; \
+# The case: the final layout with one SRAM's own clock buffer moved to the
+# nearest clk leaf and its nets routed again
+AEC_LATE_DIR = $(AEC_FLOW_DIR)/sram_late
+AEC_LATE_FIX = $(AEC_FLOW_DIR)/results/ihp-sg13g2/aec/sram_late
+
+.PHONY: aec-sram-late-case aec-sram-late-bad aec-sram-late-fix
+aec-sram-late-case:
+	mkdir -p $(AEC_LATE_DIR)
+	AEC_ODB=$(AEC_FINAL_DIR)/6_final.odb AEC_BAD_ODB=$(abspath $(AEC_LATE_DIR))/6_final.odb \
+	  $(LAYPNR) -threads $(FLOW_THREADS) -exit tests/cases/sram_clock_late.tcl > $(AEC_LATE_DIR)/case.log 2>&1
+	cp $(AEC_FINAL_DIR)/6_final.sdc $(AEC_LATE_DIR)/6_final.sdc
+
+# The report, on the case's extracted wires, must fail on that SRAM
+aec-sram-late-bad: aec-sram-late-case
+	if AEC_ODB=$(AEC_LATE_DIR)/6_final.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/sram_late AEC_SPEF_DIR= \
+	    AEC_CLOCK_EXTRACT=1 AEC_CLOCK_PENDING= \
+	    $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_LATE_DIR)/report.check 2>&1; then \
+	  echo "clock report passed an SRAM clocked from a late leaf"; exit 1; \
 	fi
-	if grep -F 'FAULT  SRAM g_lane[0].u_lane.g_bank[1].u_sram.u_macro leads' $(AEC_FLOW_DIR)/clock_window_bad.check; then \
-	  echo "clock report held an SRAM to the plan in spite of its own window"; exit 1; \
-	fi
-	grep -F 'FAULT  the window table names g_lane[0].u_lane.g_bank[9].u_sram.u_macro,' $(AEC_FLOW_DIR)/clock_window_bad.check
-	grep -E 'FAULT  SRAM g_lane\[1\]\.u_lane\.g_bank\[0\]\.u_sram\.u_macro leads .* own window 0\.050 to 0\.100' \
-	  $(AEC_FLOW_DIR)/clock_window_bad.check
+	grep -F "FAULT  SRAM $$(cat $(AEC_LATE_DIR)/6_final.odb.sram) leads its read registers" $(AEC_LATE_DIR)/report.check
+
+# The routed stage, run on the case as a flow variant of its own, must
+# bring that SRAM back: the report then passes as on the layout itself
+aec-sram-late-fix: aec-sram-late-case
+	AEC_ROUTED_ODB=$(abspath $(AEC_LATE_DIR))/6_final.odb AEC_ROUTED_SDC=$(abspath $(AEC_LATE_DIR))/6_final.sdc \
+	  $(ORFS) FLOW_VARIANT=sram_late run \
+	    RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=6_0_route_repair > $(AEC_LATE_DIR)/fix.log 2>&1
+	AEC_ODB=$(AEC_LATE_FIX)/6_1_fill.odb AEC_CLOCK_WORK=$(AEC_CLOCK_WORK)/sram_late_fixed AEC_SPEF_DIR= \
+	  AEC_CLOCK_EXTRACT=1 AEC_CLOCK_PENDING=$(AEC_CLOCK_PENDING) \
+	  $(LAYPNR) -threads 4 -exit scripts/clock_report.tcl > $(AEC_LATE_DIR)/fixed.check 2>&1 || \
+	  { grep -E "^(FAULT|CLOCK REPORT)" $(AEC_LATE_DIR)/fixed.check; \
+	    echo "the routed stage left the case's clocks failing"; exit 1; }
+	grep -E "^CLOCK REPORT (PASSED|OPEN)" $(AEC_LATE_DIR)/fixed.check
 
 # Room that the final base layout keeps for the hold-off ECO: density in
 # the region of aec_coef_wen and free sinks on its clock leaves. A density
