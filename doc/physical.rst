@@ -171,6 +171,15 @@ on the north edge at the mouth of channel 2, and the scan pins on the south
 edge at the same place. Pins use Metal2 and Metal4 on the north and south
 edges and Metal3 on the west and east edges.
 
+Every signal pin is fixed where release 1.0 (layout r19) has it. The file
+``flow/abstract_1_0.def``, made by ``scripts/release_abstract.py`` from r19's
+final DEF, gives each pin's layer, rectangle and place, and the flow fixes
+the pins from it at the end of the floorplan, so the pin placer has none left
+to move. The layout stops if the netlist has a port that the file lacks, if
+the file has a pin that the netlist lacks, or if a pin has moved by the end
+of global placement. The floorplan check still holds each pin to the side,
+range and layers above.
+
 4 Power grid
 ============
 

@@ -48,12 +48,14 @@ export POST_FLOORPLAN_TCL  = $(AEC_FLOW)/scan_swap.tcl
 # Pins
 # ----------------------------------------------------------------------------
 
-# The 116 north pins share the 237 um mouth of the centre channel, so pins
-# may stand a micron apart; no range reaches a die corner
-export PRE_IO_PLACEMENT_TCL = $(AEC_FLOW)/pins.tcl
-export IO_PLACER_H          = Metal3
-export IO_PLACER_V          = Metal2 Metal4
-export PLACE_PINS_ARGS      = -min_distance 1.0 -corner_avoidance 0
+# Every signal pin is fixed at the end of the floorplan where release 1.0
+# has it (flow/abstract_1_0.def, from layout r19). Global placement without
+# pins is then skipped, and the pin placer runs with nothing to place.
+# global_place_done.tcl stops the layout if a pin moved all the same.
+export AEC_PIN_ABSTRACT ?= $(AEC_FLOW)/abstract_1_0.def
+export IO_CONSTRAINTS    = $(AEC_FLOW)/pins.tcl
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2 Metal4
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -59,7 +59,9 @@ namespace eval ::aec_plan {
   variable line_units    {u_analysis 1 u_synthesis 4}
 
   # Pin sides, the layers that may carry their pins, and the range along the
-  # edge: the mouth of the centre channel or the spine
+  # edge: the mouth of the centre channel or the spine. The pins themselves
+  # come from the release abstract, and the floorplan check holds them to
+  # these.
   variable pin_inset     4.0
   variable pin_groups {
     north {clk axi_clk rst_n axi_rst_n s_axil_*}

@@ -1,52 +1,69 @@
 # ============================================================================
-# pins.tcl : pin sides and ranges for the pin placer
+# pins.tcl : signal pins fixed where the release abstract has them
 # ============================================================================
 
-source [file join [file dirname [info script]] floorplan.tcl]
+# The chip that takes release 1.0 takes a later one only with the same
+# boundary, so every signal pin is copied from the abstract (layer, box and
+# place) and fixed, and the pin placer finds nothing to move. The floorplan
+# check still holds each pin to its side in the plan.
 
-set block [ord::get_db_block]
-set left_over [lmap bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  $bterm getName
+source [file join [file dirname [info script]] abstract_pins.tcl]
+
+set block    [ord::get_db_block]
+set tech     [[ord::get_db] getTech]
+set abstract $::env(AEC_PIN_ABSTRACT)
+lassign [::abstract_pins::load $abstract] die pins
+
+# ----------------------------------------------------------------------------
+# Outline and ports against the abstract
+# ----------------------------------------------------------------------------
+
+set area [$block getDieArea]
+if {[list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] ne $die} {
+  utl::error FLW 1013 "the die [$area xMin] [$area yMin] [$area xMax] [$area yMax] is not the die $die of $abstract"
+}
+
+set ports [::abstract_pins::ports $block]
+set missing [lmap name [dict keys $ports] {
+  if {[dict exists $pins $name]} continue
+  set name
 }]
+set extra [lmap name [dict keys $pins] {
+  if {[dict exists $ports $name]} continue
+  set name
+}]
+if {[llength $missing]} {
+  utl::error FLW 1014 "$abstract has no pin for the ports [join [lsort -dictionary $missing] {, }]"
+}
+if {[llength $extra]} {
+  utl::error FLW 1015 "$abstract has pins for [join [lsort -dictionary $extra] {, }], which the netlist lacks"
+}
+
+dict for {name bterm} $ports {
+  set direction [dict get $pins $name direction]
+  if {[$bterm getIoType] ne $direction} {
+    utl::error FLW 1016 "port $name is [$bterm getIoType] in the netlist and $direction in $abstract"
+  }
+}
 
 # ----------------------------------------------------------------------------
-# Sides and ranges
+# Pins
 # ----------------------------------------------------------------------------
 
-set edges {north top south bottom west left east right}
-dict for {side patterns} $::aec_plan::pin_groups {
-  set names {}
-  foreach pattern $patterns {
-    foreach name $left_over {
-      if {[string match $pattern $name]} {
-        lappend names $name
-      }
-    }
+dict for {name bterm} $ports {
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
   }
-  set remaining {}
-  foreach name $left_over {
-    if {$name ni $names} {
-      lappend remaining $name
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box [dict get $pins $name boxes] {
+    lassign $box layer x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      utl::error FLW 1017 "pin $name of $abstract is on $layer, which the technology lacks"
     }
+    odb::dbBox_create $bpin $tech_layer $x0 $y0 $x1 $y1
   }
-  set left_over $remaining
-  set range [format "%.3f-%.3f" {*}[::aec_plan::pin_range $side]]
-  set_io_pin_constraint -region [dict get $edges $side]:$range -pin_names $names
+  $bpin setPlacementStatus FIRM
 }
 
-if {[llength $left_over]} {
-  utl::error FLW 931 "no side for the ports [join $left_over {, }]"
-}
-
-# Buses stay together and in bit order
-foreach bus {in_data out_data s_axil_awaddr s_axil_wdata s_axil_araddr s_axil_rdata scan_in scan_out} {
-  set bits [lsort -dictionary [lmap bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![string match "${bus}\\\[*" $name]} continue
-    set name
-  }]]
-  if {[llength $bits]} {
-    set_io_pin_constraint -group -order -pin_names $bits
-  }
-}
+utl::info FLW 1018 "fixed [dict size $ports] signal pins from $abstract"
