@@ -75,3 +75,12 @@ reason = "registers are 32-bit words; the byte address bits 1:0 are ignored, as 
 
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Boundary of release 1.0
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "flow/abstract_1_0.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the chip that integrates release 1.0 takes a later release only with its ports, pins, outline and macro places unchanged; the start holds the 22 SRAMs and no other cell, so placement judges the SRAMs alone"
