@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks antenna-check antenna-check-eco antenna-check-bad wells-check wells-check-eco wells-check-bad ci signoff clean
+.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks abstract-check lef-compare-bad antenna-check antenna-check-eco antenna-check-bad wells-check wells-check-eco wells-check-bad ci signoff clean
 
 all: lint bench
 
@@ -142,6 +142,30 @@ wells-check-bad:
 	  --work $(WELLS_OUT)/bad --expect NW.b1
 
 # ----------------------------------------------------------------------------
+# Abstract against a release
+# ----------------------------------------------------------------------------
+
+# The outline and every pin's direction, use and rectangles of the built LEF
+# against those of a released one (ABSTRACT_REF), which the chip holds
+ABSTRACT_LEF ?= $(AEC_VIEWS_DIR)/aec.lef
+ABSTRACT_REF ?=
+abstract-check:
+	test -n "$(ABSTRACT_REF)" || { echo "abstract-check: set ABSTRACT_REF to the released aec.lef"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py $(ABSTRACT_REF) $(ABSTRACT_LEF)
+
+# The comparison must fail on a copy of the built LEF with one rectangle of
+# in_valid moved by 10 um; exit code 2 means it could not read a file.
+LEF_COMPARE_OUT ?= $(BUILD)/lef_compare
+lef-compare-bad:
+	mkdir -p $(LEF_COMPARE_OUT)
+	$(PYTHON) tests/cases/lef_pin_moved.py $(ABSTRACT_LEF) $(LEF_COMPARE_OUT)/aec_pin_moved.lef --pin in_valid
+	@rc=0; $(PYTHON) scripts/lef_compare.py $(ABSTRACT_LEF) $(LEF_COMPARE_OUT)/aec_pin_moved.lef \
+	    > $(LEF_COMPARE_OUT)/bad.log || rc=$$?; cat $(LEF_COMPARE_OUT)/bad.log; \
+	  if [ $$rc -ne 1 ]; then echo "LEF comparison gave $$rc on a LEF with a moved pin"; exit 1; fi
+	grep -q '^PIN in_valid: Metal3 .* only in the first$$' $(LEF_COMPARE_OUT)/bad.log
+	grep -q '^PIN in_valid: Metal3 .* only in the second$$' $(LEF_COMPARE_OUT)/bad.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -202,7 +226,7 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec" \
                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
-               "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views antenna-check antenna-check-bad" \
+               "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views lef-compare-bad antenna-check antenna-check-bad" \
                "$(MAKE) --no-print-directory wells-check wells-check-bad"
 SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room aec-eco-room-bad" \
                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
