@@ -74,17 +74,6 @@ namespace eval ::aec_plan {
     east  {Metal3}
   }
 
-  # Room for the ECO revision's registers: a box where global placement puts
-  # aec_coef_wen (layout r12: its registers within 1,458 to 1,500 um in x
-  # and 968 to 998 um in y), centred on the west edge of channel 2 and
-  # eco_room_rise above the spine's south edge, capped at eco_room_density
-  # per cent so that CTS and repair cells still leave it under the plan's
-  # 50 %
-  variable eco_room_width   110.0
-  variable eco_room_height   80.0
-  variable eco_room_rise    180.0
-  variable eco_room_density  35
-
   # ----------------------------------------------------------------------------
   # Derived outline
   # ----------------------------------------------------------------------------
@@ -134,18 +123,6 @@ namespace eval ::aec_plan {
     variable core_x0
     variable column_width
     snap [expr {$core_x0 + $column * $column_width}]
-  }
-
-  # Box kept light for the ECO: x0 y0 x1 y1
-  proc eco_room_box {} {
-    variable eco_room_width
-    variable eco_room_height
-    variable eco_room_rise
-    variable spine_y0
-    set xc [lindex [channel_range 2] 0]
-    set yc [expr {$spine_y0 + $eco_room_rise}]
-    list [snap [expr {$xc - $eco_room_width / 2}]] [snap [expr {$yc - $eco_room_height / 2}]] \
-         [snap [expr {$xc + $eco_room_width / 2}]] [snap [expr {$yc + $eco_room_height / 2}]]
   }
 
   # Channel between the two strips of a column

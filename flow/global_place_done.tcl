@@ -4,4 +4,3 @@
 
 source [file join [file dirname [info script]] read_flops_release.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] eco_room_release.tcl]

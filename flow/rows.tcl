@@ -83,16 +83,3 @@ lassign [::aec_plan::channel_range 2] x0 x1
 create_blockage -region [list [expr {$x0 + $::aec_plan::pin_halo}] [expr {$::aec_plan::spine_y0 - $mouth_depth}] \
                               [expr {$x1 - $::aec_plan::pin_halo}] $::aec_plan::spine_y0] \
   -max_density $mouth_density
-
-# ----------------------------------------------------------------------------
-# Room for the ECO revision
-# ----------------------------------------------------------------------------
-
-# The plan keeps placement density under 50 % where aec_coef_wen sits, so
-# that the ECO's eight registers and their gates find room beside it. At
-# layout r12 the unit's region held 57 % after placement and 62.5 % at the
-# end; a cap here leaves room for the tree and the repairs. It is taken
-# out after global placement (eco_room_release.tcl), or the legalizer would
-# empty the box.
-create_blockage -region [::aec_plan::eco_room_box] -max_density $::aec_plan::eco_room_density
-
