@@ -562,5 +562,6 @@ source $::env(AEC_CONSTRAINTS)/aec_flow.sdc
 
 estimate_parasitics -placement
 repair_timing_helper
+source [file join [file dirname [info script]] eco_room_pad.tcl]
 detailed_placement
 estimate_parasitics -placement

@@ -67,6 +67,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(AEC_FLOW)/read_flops.tcl
 export POST_GLOBAL_PLACE_TCL  = $(AEC_FLOW)/global_place_done.tcl
 
+# Cells beside aec_coef_wen are padded before each legalization, so that
+# the ECO revision finds room there (doc/physical.rst, section 8). The
+# global route stage pads in its own setup script, and clock_done.tcl and
+# route_repair.tcl before their own legalization.
+export PRE_DETAIL_PLACE_TCL   = $(AEC_FLOW)/eco_room_pad.tcl
+
 # The late ends are many and close together (lane pipelines, double-talk and
 # suppressor sums, 0.5 ns either side of zero), not a few far ones: let a
 # quarter of the endpoints near the worst weight their nets, from 60 %
@@ -99,6 +105,7 @@ export CTS_ARGS             = -sink_clustering_enable \
 # capacitance (flow/clock_done.tcl); off for the closing layout r19.
 export AEC_CORNER_RC         ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(AEC_FLOW)/eco_room_pad.tcl
 export POST_CTS_TCL           = $(AEC_FLOW)/clock_done.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 

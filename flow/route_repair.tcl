@@ -138,6 +138,7 @@ foreach inst [$block getInsts] {
 foreach inst $touched {
   $inst setPlacementStatus PLACED
 }
+source [file join [file dirname [info script]] eco_room_pad.tcl]
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
