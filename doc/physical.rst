@@ -327,15 +327,104 @@ no cell (layouts r12 and r14, the two measured).
 The ECO revision adds eight registers, sixteen gates and a few buffers
 beside ``aec_coef_wen`` on the routed layout (``doc/eco.rst``). The plan
 keeps placement density under 50 % in the unit's region and two free sinks
-on each of its clock leaves. The floorplan caps global placement at 35 % in
-a box of 110 by 80 um centred on the west edge of channel 2, 180 um above
-the spine's south edge, where global placement put the unit before; the
-cap is taken out after global placement, since the legalizer would empty
-the box. ``scripts/eco_room.tcl`` (``make aec-eco-room``) measures the
-region, the bounding box of the unit's registers grown by 10 um, and the
-leaves on the final layout.
+on each of its clock leaves. ``scripts/eco_room.tcl`` (``make
+aec-eco-room``) measures the region, the bounding box of the unit's
+registers grown by 10 um, and the leaves on the final layout. Density
+there counts every placed cell but fill, decap and tap cells.
 
-.. list-table:: Room for the ECO (``scripts/eco_room.tcl``)
+Padding
+-------
+
+The room is kept by cell padding around the unit, wherever global
+placement puts it (``flow/eco_room_pad.tcl``). The zone is the bounding box
+of the unit's registers grown by 20 um, 10 um beyond the measured region,
+so that registers that the legalizer moves keep padded neighbours. Each
+movable cell in the zone is padded on both sides by 0.75 of its width,
+rounded up to whole sites, so that it takes 40 % of its padded width. The
+legalizer moves the cells that do not fit out of the zone. The 40 % leaves
+ten points under the plan for the cells that the clock tree and the
+repairs add later (5.2 points at the layout in the table below).
+
+The legalizer keeps padding only in the session that set it, and the
+database does not hold it, so the zone is found and padded again just
+before each legalization. The table lists these places.
+
+.. list-table:: Padding before each legalization
+   :header-rows: 1
+
+   * - stage
+     - set in
+     - cells added before the legalizer runs
+   * - detailed placement
+     - ``PRE_DETAIL_PLACE_TCL``
+     - slew and load repair
+   * - clock tree
+     - ``PRE_CTS_TCL``
+     - clock buffers, padded only from the next row on
+   * - clock tree, after ``flow/clock_done.tcl``
+     - the line before its ``detailed_placement``
+     - SRAM clock buffers and repeaters, timing repair
+   * - global route
+     - ``flow/global_route_setup.tcl``
+     - repair after global route, not padded itself
+   * - repair on the routed layout
+     - the line before ``detailed_placement`` in ``flow/route_repair.tcl``
+     - the repair's own cells, the only ones padded there
+
+The clock buffers and the cells that the repair after global route adds
+are legalized without padding of their own, but they cannot enter the
+padding of the cells already there. The repair on the routed layout locks every other cell,
+and a locked cell is not padded, since one that stood closer to a
+neighbour than its padding would fail the placement check.
+
+Results
+-------
+
+The table gives the measure after each stage of the layout built at
+commit b96f045.
+
+.. list-table:: ECO room by stage, commit b96f045 (``scripts/eco_room.tcl``)
+   :header-rows: 1
+
+   * - stage
+     - region (um)
+     - density
+   * - global placement
+     - 1,470.3 to 1,532.1 by 1,024.0 to 1,112.0
+     - 64.5 %
+   * - legalized placement
+     - 1,463.6 to 1,543.1 by 1,014.4 to 1,121.3
+     - 34.6 %
+   * - clock tree
+     - 1,447.8 to 1,547.0 by 1,014.4 to 1,121.3
+     - 38.8 %
+   * - global route
+     - 1,447.8 to 1,548.4 by 1,014.4 to 1,121.3
+     - 39.8 %
+   * - final, before and after the repair on the routed layout
+     - as at global route
+     - 39.8 %
+
+The unit's nine registers hang on five leaves of 3, 3, 6, 6 and 6 sinks.
+The layout places 127,484 cells (129,391 at r19), and global route leaves
+49 tracks over on 48 gcell edges (47 on 45 at r19). The router ends with
+no violation, and the flow's final report after the repair on the routed
+layout gives +0.63 ns of setup slack (+0.42 ns at r19) and +0.06 ns of
+hold (+0.09 ns).
+On that layout the ECO placed its 25 cells with none moved, at most
+24.6 um from where it put them, hung the new registers on leaves of at
+most 7 sinks and routed them with no violation. Its cells take 735 um2,
+about 7 % of the region.
+
+Up to layout r19 the floorplan capped global placement at 35 % in a box of
+110 by 80 um, centred on the west edge of channel 2 and 180 um above the
+spine's south edge, where global placement had put the unit at layout
+r12. The cap was taken out after global placement, since the legalizer
+takes a capped blockage as a hard one and empties it. The box stayed
+where it was while global placement moved the unit, and from r17 on the
+layouts missed the plan. The table compares them.
+
+.. list-table:: Room for the ECO by layout (``scripts/eco_room.tcl``)
    :header-rows: 1
 
    * - layout
@@ -358,12 +447,24 @@ leaves on the final layout.
      - 66.7 %, the unit in the spine of column 1
      - 6, 6, 6
      - failed on density
+   * - r18, as r17
+     - 60.1 %, the unit at the west edge of channel 2
+     - 5, 5, 5, 5
+     - failed on density
+   * - r19, as r17
+     - 62.4 %, as r18
+     - 5, 5, 5, 5
+     - failed on density
+   * - commit b96f045, padding at every stage
+     - 39.8 %
+     - 3, 3, 6, 6, 6
+     - passed
 
-At r15 the unit's registers stand just west of the box, and its region
-reaches 6 um into it. At r17 global placement put the unit 350 um further west, in the
-spine of column 1 (x 1,058 to 1,135 um), where the cap does not reach; the
-ECO still placed its 25 cells with none moved and routed them with no
-violation. The miss stands in ``signoff/pending`` as ``eco_room``.
+At r17 global placement put the unit 350 um west of the box, in the
+spine of column 1. At r19 its registers stood just above the box (y 1,043
+to 1,074 um, the box's top at 1,024.5 um), where the region held 59.5 %
+after slew repair and 62.4 % at the end. The miss stands in
+``signoff/pending`` as ``eco_room`` for the release layout r19.
 
 9 SRAM clock lead windows
 =========================
