@@ -636,7 +636,7 @@ switch $action {
 }
 estimate_parasitics -placement
 set gaps [::clock_done::gaps]
-utl::info FLW 978 [format "axi_clk trunk's last step: %s%s, mean axi_clk less clk at the crossings %s ns" \
+utl::info FLW 1120 [format "axi_clk trunk's last step: %s%s, mean axi_clk less clk at the crossings %s ns" \
   $action [expr {$cell eq "" ? "" : " $cell"}] [join [lmap gap $gaps {format %+.3f $gap}] " / "]]
 
 # ----------------------------------------------------------------------------

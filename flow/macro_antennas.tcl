@@ -59,4 +59,4 @@ foreach macro [$block getInsts] {
 
 global_connect
 detailed_placement
-utl::info FLW 971 "placed $::aec_plan::diodes antenna diodes at macro pins"
+utl::info FLW 1121 "placed $::aec_plan::diodes antenna diodes at macro pins"

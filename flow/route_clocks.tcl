@@ -8,8 +8,8 @@ namespace eval ::route_clocks {
   variable slack_margin  0.050
   variable guard         0.015
   variable fast_share    0.4
-  variable rounds        6
-  variable reach         400.0
+  variable rounds        10
+  variable reach         150.0
   variable wire_delay    0.0002
   variable max_fanout    8
   variable clock_slew    0.506
@@ -405,7 +405,7 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     set slew  [::route_clocks::slews $buffer]
     if {$lead ne "" && $to ne $from} {
       dict set learned $name [$to getName] [list $lead $new_master]
-      dict set correction $name [expr {$lead - $foreseen}]
+      dict set correction $name [expr {max(-0.05, min(0.05, $lead - $foreseen))}]
     }
     if {$lead ne "" && $slew <= $::route_clocks::clock_slew && abs($lead - $aim) <= abs($before - $aim) + 0.002} continue
     if {$to ne $from} {
@@ -421,7 +421,7 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
       $buffer swapMaster $old_master
       lappend insts $buffer
     }
-    utl::warn FLW 984 [format "%s: change taken back, lead %s ns for %.3f before, transition %.3f ns" \
+    utl::warn FLW 1105 [format "%s: change taken back, lead %s ns for %.3f before, transition %.3f ns" \
       $name [expr {$lead eq "" ? "-" : [format %.3f $lead]}] $before $slew]
   }
   set history [dict create]
@@ -434,14 +434,14 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     set state  [::route_clocks::state $macro]
     set window [::route_clocks::window $state]
     if {$window eq ""} {
-      utl::warn FLW 985 "[$macro getName]: no lead or slack to judge its clock by"
+      utl::warn FLW 1106 "[$macro getName]: no lead or slack to judge its clock by"
       continue
     }
     if {![::route_clocks::inside $state $window]} {
       lappend outside [list $macro $state $window]
     }
   }
-  utl::info FLW 980 "round $round: [llength $outside] of [llength $srams] SRAMs outside their lead windows"
+  utl::info FLW 1101 "round $round: [llength $outside] of [llength $srams] SRAMs outside their lead windows"
   if {![llength $outside] || $round > $::route_clocks::rounds} break
 
   set tree  [::route_clocks::tree_nets $block]
@@ -454,7 +454,7 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     if {$buffer eq ""} {
       set buffer [::route_clocks::add_buffer $block $macro]
       lappend insts $buffer
-      utl::info FLW 986 "$name: lead [format %.3f [dict get $state lead_slow]] ns, clock buffer of its own added"
+      utl::info FLW 1107 "$name: lead [format %.3f [dict get $state lead_slow]] ns, clock buffer of its own added"
       continue
     }
     set aim    [::route_clocks::aim $state $window]
@@ -464,6 +464,43 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     set now    [::route_clocks::arrival [::route_clocks::pin_of $input] slow]
     set master [$buffer getMaster]
     lassign [$input getAvgXY] found bx by
+
+    # Repeaters on the way to a late SRAM go up to the strongest buffer,
+    # where that brings the lead nearer to the aim
+    set repeaters {}
+    set net [[$buffer findITerm X] getNet]
+    for {set level 0} {$level < 16} {incr level} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match sram_clock_repeat* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} break
+      lappend repeaters $next
+      set net [[$next findITerm X] getNet]
+    }
+    set strongest [[ord::get_db] findMaster [lindex $::route_clocks::buffer_cells end-1]]
+    set weaker [lmap repeater $repeaters {expr {[$repeater getMaster] eq $strongest ? [continue] : $repeater}}]
+    if {$lead < $aim && [llength $weaker]} {
+      set masters [lmap repeater $weaker {$repeater getMaster}]
+      foreach repeater $weaker {
+        $repeater swapMaster $strongest
+      }
+      set trial [dict get [::route_clocks::state $macro] lead_slow]
+      if {$trial ne "" && abs($trial - $aim) < abs($lead - $aim) - 0.003
+          && [::route_clocks::slews $buffer] <= $::route_clocks::clock_slew} {
+        lappend insts {*}$weaker
+        incr total_moves
+        utl::info FLW 1114 [format "%s: lead %.3f ns, %d repeaters made %s, lead %.3f" \
+          $name $lead [llength $weaker] [$strongest getName] $trial]
+        set lead $trial
+      } else {
+        foreach repeater $weaker master_before $masters {
+          $repeater swapMaster $master_before
+        }
+      }
+    }
 
     # Each size on the present net
     set sizes [dict create [$master getName] [list $master 0.0]]
@@ -478,11 +515,22 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     }
     $buffer swapMaster $master
 
-    # Each tree net with a pin within reach
+    # Each tree net with a pin within reach. The nets up the tree from the
+    # present one, whose arrivals come a buffer level earlier each, are
+    # looked for two and a half times as far: at trial layout r22 four SRAMs
+    # that needed 10 to 40 ps more lead had no earlier net within reach.
     set offset [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
-    set reach  $::route_clocks::reach
+    set above  [dict create]
+    set up     $here
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [::route_clocks::driver $up]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} break
+      set up [[[$driver getInst] findITerm A] getNet]
+      dict set above [$up getName] 1
+    }
     set places [list [list $here $lead 0.0]]
     foreach net $tree {
+      set reach [expr {[dict exists $above [$net getName]] ? 2.5 * $::route_clocks::reach : $::route_clocks::reach}]
       if {$net eq $here || [::route_clocks::fanout $net] >= $::route_clocks::max_fanout} continue
       if {[dict exists $room [$net getName]] || [dict exists $banned $name net [$net getName]]} continue
       set driver [::route_clocks::driver $net]
@@ -527,7 +575,7 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     }
     lassign $best miss net other foreseen distance
     if {$net eq $here && $other eq $master} {
-      utl::info FLW 983 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; no tree net or size does better" \
+      utl::info FLW 1104 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; no tree net or size does better" \
         $name $lead {*}$window $aim]
       continue
     }
@@ -542,12 +590,12 @@ for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
     }
     dict set history $name [list $buffer $here $net $master $other $foreseen $lead $aim]
     incr total_moves
-    utl::info FLW 981 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; buffer on %s (%.0f um) as %s, for %.3f" \
+    utl::info FLW 1102 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; buffer on %s (%.0f um) as %s, for %.3f" \
       $name $lead {*}$window $aim [$net getName] $distance [$other getName] $foreseen]
   }
   if {![llength $nets] && ![llength $insts]} break
   set count [::route_clocks::reroute $insts $nets $stem]
-  utl::info FLW 987 "round $round: $count nets routed again"
+  utl::info FLW 1108 "round $round: $count nets routed again"
 }
 
 # ----------------------------------------------------------------------------
@@ -608,7 +656,7 @@ for {set level 0} {$level < 64} {incr level} {
   set net [[$next findITerm X] getNet]
 }
 set gaps [::route_clocks::gaps $crossing]
-utl::info FLW 988 [format "mean axi_clk less clk at the %d + %d crossing registers: %s ns" \
+utl::info FLW 1109 [format "mean axi_clk less clk at the %d + %d crossing registers: %s ns" \
   [dict size [dict get $crossing clk]] [dict size [dict get $crossing axi_clk]] \
   [join [lmap gap $gaps {format %+.3f $gap}] " / "]]
 if {$last ne ""} {
@@ -630,9 +678,20 @@ if {$last ne ""} {
   $last swapMaster [lindex $choice 1]
   if {[lindex $choice 1] ne $master} {
     ::route_clocks::reroute [list $last] {} $stem
+    set trial [::route_clocks::gaps $crossing]
+
+    # The routed result is judged again, and the cell goes back where the
+    # new wires leave the crossing worse than before
+    if {[::route_clocks::worst_gap $trial] > [::route_clocks::worst_gap $gaps]} {
+      utl::warn FLW 1115 [format "axi_clk trunk's last cell back to %s: %s ns once routed" \
+        [$master getName] [join [lmap gap $trial {format %+.3f $gap}] " / "]]
+      $last swapMaster $master
+      ::route_clocks::reroute [list $last] {} $stem
+      set choice [list 0 $master]
+    }
     set gaps [::route_clocks::gaps $crossing]
   }
-  utl::info FLW 989 [format "axi_clk trunk's last cell %s: %s to %s, mean axi_clk less clk %s ns" \
+  utl::info FLW 1110 [format "axi_clk trunk's last cell %s: %s to %s, mean axi_clk less clk %s ns" \
     [$last getName] [$master getName] [[lindex $choice 1] getName] [join [lmap gap $gaps {format %+.3f $gap}] " / "]]
 }
 global_route -end_incremental
@@ -664,14 +723,14 @@ proc ::route_clocks::report {srams} {
     }]
     if {$window eq "" || ![::route_clocks::inside $state $window 0.0]} {
       incr missed
-      utl::warn FLW 990 [format "%s outside its window%s: lead %s / %s ns, slacks %s %s %s %s" \
+      utl::warn FLW 1111 [format "%s outside its window%s: lead %s / %s ns, slacks %s %s %s %s" \
         [$macro getName] [expr {$window eq "" ? "" : [format " %.3f to %.3f" {*}[lrange $window 0 1]]}] {*}$shown]
     } else {
-      utl::info FLW 991 [format "%s: lead %s / %s ns in %.3f to %.3f (%s), slacks %s %s %s %s" \
+      utl::info FLW 1112 [format "%s: lead %s / %s ns in %.3f to %.3f (%s), slacks %s %s %s %s" \
         [$macro getName] [lindex $shown 0] [lindex $shown 1] {*}$window {*}[lrange $shown 2 end]]
     }
   }
   return $missed
 }
 set missed [::route_clocks::report $srams]
-utl::info FLW 992 "SRAM clock leads on the routed wires: $total_moves changes, $missed SRAMs outside their windows"
+utl::info FLW 1113 "SRAM clock leads on the routed wires: $total_moves changes, $missed SRAMs outside their windows"
