@@ -65,15 +65,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Cells stay where they stand and no logic is rebuilt, so that the routed
-# neighbours keep their wires. The hold margin just under zero leaves the
-# ends that meet hold alone and repairs only what the setup repair broke.
+# neighbours keep their wires. Hold is repaired to 20 ps on the extracted
+# wires: at trial layout r22 a margin just under zero left a scan path
+# into u_dtd.gain at 4 ps at sign-off's fast corner.
 # Sign-off's slow corner takes 12 % more wire capacitance than these nominal
 # rules; on the wire-bound window read path that cost 0.67 ns at layout r03,
 # so setup is repaired to a 0.3 ns margin, and slew and load to 15 %.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.3 \
   -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap
-repair_timing -hold -hold_margin -0.001
+repair_timing -hold -hold_margin 0.02
 
 # Shift mode times the reset pins for hold from each clock's mean arrival,
 # and the functional constraints that the flow reads leave that hold
