@@ -230,7 +230,8 @@ aec-sram-late-bad: aec-sram-late-case
 	grep -F "FAULT  SRAM $$(cat $(AEC_LATE_DIR)/6_final.odb.sram) leads its read registers" $(AEC_LATE_DIR)/report.check
 
 # The routed stage, run on the case as a flow variant of its own, must
-# bring that SRAM back: the report then passes as on the layout itself
+# bring that SRAM back inside its window: the report names it no more, and
+# ends as on the layout itself
 aec-sram-late-fix: aec-sram-late-case
 	AEC_ROUTED_ODB=$(abspath $(AEC_LATE_DIR))/6_final.odb AEC_ROUTED_SDC=$(abspath $(AEC_LATE_DIR))/6_final.sdc \
 	  $(ORFS) FLOW_VARIANT=sram_late run \
@@ -241,6 +242,9 @@ aec-sram-late-fix: aec-sram-late-case
 	  { grep -E "^(FAULT|CLOCK REPORT)" $(AEC_LATE_DIR)/fixed.check; \
 	    echo "the routed stage left the case's clocks failing"; exit 1; }
 	grep -E "^CLOCK REPORT (PASSED|OPEN)" $(AEC_LATE_DIR)/fixed.check
+	if grep -F "SRAM $$(cat $(AEC_LATE_DIR)/6_final.odb.sram) leads" $(AEC_LATE_DIR)/fixed.check; then \
+	  echo "the routed stage left the case's SRAM outside its window"; exit 1; \
+	fi
 
 # Room that the final base layout keeps for the hold-off ECO: density in
 # the region of aec_coef_wen and free sinks on its clock leaves. A density
