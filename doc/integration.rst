@@ -23,11 +23,14 @@ channel 2 (x 1,479.74 to 1,728.86 um), and the test pins leave on the south
 edge at the same place. Every pin is a rectangle 0.20 um wide along the edge
 and 0.72 um deep.
 
-The pins are listed below as placed in layout r19, where both revisions agree
-(abstract views of the sign-off run of layout r19, ``make signoff`` at commit
-9a37e14). The layout keeps each group within the range of its edge, but the
-places themselves are not fixed, and they differ from those of layout r15. The chip
-takes them from the LEF view of the layout that it integrates. A
+The pins are listed below as placed in layout r19, release 1.0, where both
+revisions agree (abstract views of the sign-off run of layout r19, ``make
+signoff`` at commit 9a37e14). From release 1.1 on, every signal pin stands
+where release 1.0 has it: the flow fixes each pin's layer, rectangle and
+place from ``flow/abstract_1_0.def``, made from r19's final layout, and
+sign-off's frozen check compares the ports, pins, pin order, outline and
+SRAM places of each base layout with that file. Layouts up to r19 placed
+the pins from placement, and r19's differ from those of layout r15. A
 span runs along the edge from the low side of the first pin to the high side
 of the last, in x from the die's west edge on the north and south edges and
 in y from the die's south edge on the west and east edges.
@@ -577,6 +580,54 @@ and the chip's timing applies its own drivers to the block's inputs. Their
 arcs include the clock insertion delay. The folder also holds
 ``aec_model_slow.sdc``, ``aec_model_typ.sdc`` and ``aec_model_fast.sdc``, the
 constraints that the models were written with.
+
+The abstract of release 1.1 keeps release 1.0's. ``scripts/lef_compare.py``
+compares the outline and every pin's direction, use, layers and rectangles
+of two LEF views, order aside (``make abstract-check ABSTRACT_REF=...``),
+and fails on a copy with one pin rectangle moved (``make lef-compare-bad``).
+On the views of layout r19 and of layout r22 (``make aec-views``) it found
+1 macro, 209 pins and 289 pin rectangles equal. The obstructions and the
+antenna figures of the pins differ, so the chip's routing and antenna
+checks take 1.1's LEF.
+
+The Liberty views change at the ports with the clock tree. Both releases
+have the same 207 signal pins and the same arcs. The table gives the clock
+insertion delay that the views carry, over their input slew range.
+
+.. list-table:: Clock insertion delay in the Liberty views (ns), r19 (1.0) and r22
+   :header-rows: 1
+
+   * - clock and corner
+     - least, 1.0
+     - most, 1.0
+     - least, r22
+     - most, r22
+   * - ``clk``, slow
+     - 1.805 to 1.971
+     - 2.752 to 2.917
+     - 2.065 to 2.314
+     - 2.784 to 3.033
+   * - ``axi_clk``, slow
+     - 2.438 to 2.738
+     - 2.456 to 2.756
+     - 2.691 to 2.991
+     - 2.709 to 3.009
+   * - ``clk``, fast
+     - 0.683 to 0.769
+     - 1.022 to 1.107
+     - 0.821 to 0.956
+     - 1.088 to 1.223
+   * - ``axi_clk``, fast
+     - 1.023 to 1.199
+     - 1.033 to 1.210
+     - 1.115 to 1.292
+     - 1.124 to 1.301
+
+Over the largest entry of each arc's table at slow, clock-to-output grows by
+a median of 0.15 ns (-0.39 to +0.77 ns over the 170 arcs), setup by 0.00 ns
+(-0.65 to +0.77 ns over 110) and hold by 0.07 ns (-0.64 to +0.56 ns over
+108); at fast by about a third as much. The ``clk`` pin's capacitance rises
+from 49.3 to 74.2 fF at slow. The chip must time with 1.1's Liberty views.
 
 Sign-off's DRC ran without the kit's extra rules and without density checks
 (README, section 1). The chip must check density over the block, which holds

@@ -201,83 +201,99 @@ layout).
 
 The clock pins enter at the north edge above channel 2. The tree's trunk runs
 down channel 2 to the spine, along the spine east and west, and up and down
-each channel, with leaves of at most eight sinks. After the tree is built,
-``flow/clock_done.tcl`` gives each SRAM its clock from the tree net that
-makes it lead its read registers by about 200 ps at the slow corner, in three
-rounds with a cost that weighs a late clock four times an early one, and then
-moves any SRAM whose lead is under 50 ps at either corner up the tree. The
-fast corner's leads are smaller, since the tree's delay shrinks by more than
-half there. ``axi_clk`` has a trunk of nine or ten buffers below its pin, so
-that its mean arrival at the crossing registers matches that of ``clk``.
+each channel, with leaves of at most eight sinks. The clock is set in two
+stages: once on the placement estimate after the tree is built, and again
+on the routed layout's extracted wires.
 
-.. list-table:: Clock figures at layout r17 (``scripts/clock_report.tcl`` with sign-off's parasitics)
+After the tree is built, ``flow/clock_done.tcl`` gives each SRAM its clock
+from the tree net that makes it lead its read registers by about 200 ps at
+the slow corner, in three rounds with a cost that weighs a late clock four
+times an early one, and then moves any SRAM whose lead is under 50 ps at
+either corner up the tree. The fast corner's leads are smaller, since the
+tree's delay shrinks by more than half there. ``axi_clk`` gets a trunk of
+``sg13g2_buf_4`` below its pin (15 at layout r22), so that its mean arrival
+at the crossing registers matches that of ``clk``. One trunk buffer moves
+the crossing by about 0.12 ns at slow and 0.06 ns at fast, so the stage then
+tries a smaller buffer or a delay cell after the trunk or in place of its
+last buffer, and keeps the one that leaves the worse corner's gap least,
+which is the middle of the range in which both corners pass. Every estimate
+of this stage takes sign-off's wire capacitance at each corner, times 1.12
+at slow and 0.88 at fast (``flow/corner_rc.tcl``; ``AEC_CORNER_RC=0``
+rebuilds release 1.0, which estimated at the nominal capacitance).
+
+The routed stage (``flow/route_clocks.tcl``) runs at the head of the repair
+on the routed layout. It extracts the wires, scales their capacitance per
+corner as sign-off does, and reads each SRAM's lead and its four slacks
+(section 9). For up to ten rounds, each SRAM outside its window gets the
+tree net for its own buffer's input and the size of that buffer that bring
+its lead nearest to the window's middle. A net tried before is foreseen by
+what it gave, any other by the arrival at its pin nearest to the buffer and
+the wire from there. A late SRAM's repeaters go up to ``sg13g2_buf_16``
+where that helps. The next round measures each change and takes it back
+where the lead came out further from the aim, or where a transition at the
+SRAM's clock pin or its buffer exceeds 0.506 ns (15 % under the SRAM's
+0.595 ns limit). Only the touched nets are routed again between rounds, and
+an SRAM that no tree net within reach brings inside is reported by name.
+The last cell of the ``axi_clk`` trunk is then sized on the same wires, and
+goes back where its routed wires leave the crossing worse. The repair that
+follows leaves these cells untouched: at trial layout r21 its slew repair
+rebuilt two SRAM clock nets and moved their leads by 60 to 110 ps.
+
+The table gives the clock figures of layout r22 from the clock report with
+sign-off's parasitics (``make aec-clock-report AEC_CLOCK_STAGE=6_final
+AEC_SPEF_DIR=...``, run on the parasitics of ``signoff run --only
+slack,clocks,frozen`` on r22).
+
+.. list-table:: Clock figures at layout r22 (``scripts/clock_report.tcl`` with sign-off's parasitics)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``clk`` skew at the 15,487 flops, least to most arrival
-     - 0.372 ns
-     - 0.135 ns
+     - 0.406 ns
+     - 0.167 ns
    * - ``clk`` insertion delay at the flops, least to most
-     - 2.343 to 2.715 ns
-     - 0.976 to 1.110 ns
+     - 2.587 to 2.993 ns
+     - 1.040 to 1.207 ns
    * - ``axi_clk`` skew at its 354 flops
      - 0.021 ns
-     - 0.025 ns
+     - 0.016 ns
    * - mean ``axi_clk`` less mean ``clk`` at the crossing registers
-     - -0.032 ns
-     - +0.021 ns
+     - -0.066 ns
+     - +0.045 ns
    * - SRAM lead over its read registers
-     - 0.117 to 0.695 ns
-     - 0.028 to 0.279 ns
+     - 0.107 to 0.472 ns
+     - 0.063 to 0.204 ns
    * - worst transition at a clock pin, func and shift
-     - 0.364 ns
-     - 0.157 ns
+     - 0.440 ns
+     - 0.169 ns
+
+The crossing stays inside the plan's 0.1 ns at both corners. Five SRAMs
+stay outside their windows with sign-off's parasitics (section 9).
 
 An SRAM that moves up the tree takes its own ``sg13g2_buf_8`` with it, and
 a buffer far from its new tree net stands beside that net's driver. At
 layout r16 one SRAM clock pin was hung straight on an upper tree net and
 driven through 390 um of wire by a tree buffer, at 0.69 ns of slew against
-its 0.595 ns limit. Thirteen SRAMs stay outside the planned window at r17,
-because the tree's levels are coarse and the moves that keep every SRAM
-ahead of its read registers at the fast corner add a buffer each. Their
-windows are derived from their slacks in section 9.
+its 0.595 ns limit. Such a buffer beside a far driver then drives the whole
+way back to its SRAM: at layout r18 lane 0's bank 2 moved up four levels
+and its buffer stood 1,931 um from the clock pin, at 1.39 ns of slew on the
+placement estimate. From layout r19 on, the clock stage puts repeaters of
+the same cell evenly along every such wire, none more than 400 um apart.
 
-Such a buffer beside a far driver then drives the whole way back to its
-SRAM. At layout r18 lane 0's bank 2 moved up four levels and its buffer
-stood 1,931 um from the clock pin, at 1.39 ns of slew on the placement
-estimate (0.42 ns extracted). From layout r19 on, the clock stage puts
-repeaters of the same cell evenly along every such wire, none more than
-400 um apart (17 on eight SRAMs at r19); the worst clock pin transition at
-r19 is 0.261 ns at slow with extracted wires. At r18 and r19 the mean
-``axi_clk`` arrival at the crossing registers is 0.19 to 0.20 ns ahead of
-``clk``'s at slow with extracted wires, although the delay trunk balances
-them on the placement estimate, and six SRAMs miss their windows; both
-stay open (``signoff/pending``, ``runs/r18_r19_release.rst``).
-
-The cause of the crossing's offset is the wire capacitance of the
-estimate. Sign-off times the slow corner with the capacitance of the
-kit's extraction times 1.12 and the fast corner times 0.88 (the SPEF's
-capacitance unit; the sign-off command's timing topic: slow with maximum
-RC, fast with minimum); the clock stage estimated both corners at the
-nominal capacitance of the platform's RC script. ``clk`` passes fourteen
-tree levels whose wires run up to 1 mm a net, and each level's delay grows
-with the load; ``axi_clk``'s trunk is a chain of ``sg13g2_buf_4`` 12 um
-apart, whose delay barely moves. On r19, the clock report's estimate at
-nominal capacitance read the crossing -0.043 ns at slow and -0.018 ns at
-fast; at the corner's capacitance (``flow/corner_rc.tcl``) -0.140 and
-+0.025; sign-off's parasitics give -0.188 and +0.016. The rest at slow,
-0.05 ns, comes from routed wire beyond the estimate. Since commit 04c2add
-the clock report estimates at the corner's capacitance, so that CI judges
-the crossing as sign-off does. ``AEC_CORNER_RC=1`` has the clock stage
-estimate the same way (off by default, so that r19 rebuilds as it was):
-trial layout r20 with it got a trunk of 16 buffers (15 at r19) and reads
-the crossing -0.026 ns at slow and +0.083 ns at fast with sign-off's
-parasitics, inside the plan's 0.1 ns; seven SRAMs stay outside their
-windows there, lane 0 bank 0 clocked 0.059 ns after its read registers at
-slow, so the SRAM leads need more than the capacitance
-(``runs/r18_r19_release.rst``, section 7).
+The crossing's offset at release 1.0 came from the wire capacitance of the
+estimate. Sign-off times the slow corner with the capacitance of the kit's
+extraction times 1.12 and the fast corner times 0.88; the clock stage had
+estimated both corners at the nominal capacitance of the platform's RC
+script. ``clk`` passes fourteen tree levels whose wires run up to 1 mm a
+net, and each level's delay grows with the load, while ``axi_clk``'s trunk
+is a chain of buffers 12 um apart whose delay barely moves. At r19 this
+left ``axi_clk`` 0.188 ns ahead at slow with sign-off's parasitics
+(``runs/r18_r19_release.rst``). The clock report estimates at the corner's
+capacitance as well, and on a routed layout without sign-off's parasitics
+it extracts the wires first, so that CI judges the clocks on the same
+wires as the routed stage.
 
 The clock stage also keeps two sinks free on every leaf that clocks a
 register of ``aec_coef_wen``, for the ECO revision: a register of another
@@ -323,7 +339,11 @@ global placement only, cleared channel 2 north but moved the overflow into
 the spine below the synthesis delay line (45 and 35 edges). With the
 macro gaps of layout r18 each channel is 1.92 um narrower, and 33 gcell
 edges stay over by 35 tracks (``runs/r18_congestion.png``); the detailed
-router again finished with no violation.
+router again finished with no violation. At layout r22, with the signal
+pins where release 1.0 has them and the cells beside ``aec_coef_wen``
+padded, global route leaves 13 tracks over on 8 gcell edges by the count
+of the router's congestion report (47 on 39 at r19 by the same count), and
+the router ends with no violation (``runs/r22_congestion.png``).
 
 The placement blockage that caps density at 40 % over the last 100 um of
 channel 2 south holds in global placement only: the legalizer takes it as
@@ -389,41 +409,36 @@ neighbour than its padding would fail the placement check.
 Results
 -------
 
-The table gives the measure after each stage of the layout built at
-commit b96f045.
+The table gives the measure after each stage of layout r22.
 
-.. list-table:: ECO room by stage, commit b96f045 (``scripts/eco_room.tcl``)
+.. list-table:: ECO room by stage, layout r22 (``scripts/eco_room.tcl``)
    :header-rows: 1
 
    * - stage
      - region (um)
      - density
    * - global placement
-     - 1,470.3 to 1,532.1 by 1,024.0 to 1,112.0
-     - 64.5 %
+     - 1,178.5 to 1,274.8 by 961.0 to 995.8
+     - 70.2 %
    * - legalized placement
-     - 1,463.6 to 1,543.1 by 1,014.4 to 1,121.3
-     - 34.6 %
+     - 1,175.1 to 1,297.4 by 957.7 to 1,004.1
+     - 36.9 %
    * - clock tree
-     - 1,447.8 to 1,547.0 by 1,014.4 to 1,121.3
-     - 38.8 %
-   * - global route
-     - 1,447.8 to 1,548.4 by 1,014.4 to 1,121.3
-     - 39.8 %
-   * - final, before and after the repair on the routed layout
-     - as at global route
-     - 39.8 %
+     - 1,172.7 to 1,295.4 by 957.7 to 1,004.1
+     - 37.7 %
+   * - global route and the routed layout
+     - as at the clock tree
+     - 37.9 %
+   * - final, after the repair on the routed layout
+     - as at the clock tree
+     - 38.0 %
 
-The unit's nine registers hang on five leaves of 3, 3, 6, 6 and 6 sinks.
-The layout places 127,484 cells (129,391 at r19), and global route leaves
-49 tracks over on 48 gcell edges (47 on 45 at r19). The router ends with
-no violation, and the flow's final report after the repair on the routed
-layout gives +0.63 ns of setup slack (+0.42 ns at r19) and +0.06 ns of
-hold (+0.09 ns).
-On that layout the ECO placed its 25 cells with none moved, at most
-24.6 um from where it put them, hung the new registers on leaves of at
-most 7 sinks and routed them with no violation. Its cells take 735 um2,
-about 7 % of the region.
+The unit's nine registers hang on three leaves of six sinks each, so each
+keeps two free. The ECO revision built on r22 by ``flow/eco_holdoff.tcl``
+added 27 cells and routed 61 nets again with no router violation; its
+sign-off judges that no base cell moved. At the first layout with padding
+(commit b96f045, with the pins from placement) the region read 34.6 % after
+legalization and 39.8 % at the end.
 
 Up to layout r19 the floorplan capped global placement at 35 % in a box of
 110 by 80 um, centred on the west edge of channel 2 and 180 um above the
@@ -468,12 +483,16 @@ layouts missed the plan. The table compares them.
      - 39.8 %
      - 3, 3, 6, 6, 6
      - passed
+   * - r22, padding, pins from release 1.0
+     - 38.0 %
+     - 6, 6, 6
+     - passed
 
 At r17 global placement put the unit 350 um west of the box, in the
 spine of column 1. At r19 its registers stood just above the box (y 1,043
 to 1,074 um, the box's top at 1,024.5 um), where the region held 59.5 %
-after slew repair and 62.4 % at the end. The miss stands in
-``signoff/pending`` as ``eco_room`` for the release layout r19.
+after slew repair and 62.4 % at the end. The miss stood in
+``signoff/pending`` as ``eco_room`` for release 1.0 and is closed at r22.
 
 9 SRAM clock lead windows
 =========================
@@ -481,123 +500,172 @@ after slew repair and 62.4 % at the end. The miss stands in
 The plan gives every SRAM a clock lead of 150 to 250 ps over its read
 registers at the slow corner. A larger lead moves slack from the setup at
 the SRAM's inputs and the read registers' hold to the read registers' setup
-and the hold at the SRAM's inputs, ps for ps. The clock report measures
-these four slacks per SRAM at slow and fast and gives the range of lead in
-which all four keep 50 ps. Where the plan's window misses an SRAM, its own
-window is that range at layout r17, the same in both revisions to within
-1 ps, rounded inward to 10 ps and never under the tree's least lead of
-50 ps. The windows stand in ``flow/sram_lead_windows.tcl``, and the clock
-report judges each SRAM against its own window or else the plan.
+and the hold at the SRAM's inputs, ps for ps. Each SRAM is judged on the
+layout being judged. Its lead must be at least 50 ps at slow and at fast,
+and its slow lead must lie inside the plan's window narrowed to the range
+in which its four slacks keep 50 ps at slow and fast in both modes. Where
+the two have nothing in common, the range alone is its window. A change
+to the tree is taken to shift the slacks equally at both corners, which
+narrows the range, since the fast lead moves by about 0.4 of the slow
+one. The clock report (``scripts/clock_report.tcl``) applies this rule, and
+the routed stage (section 5) takes it as its target and its stop, with a
+guard of 15 ps inside the window. Until layout r19 the windows of single
+SRAMs were derived once from r17's slacks and kept in a table; that table
+is retired.
 
-The table gives the figures at the slow corner from sign-off's parasitics
-(layout r17). Bank 4 of lane 1 lies in the plan with extracted wires but
-at 0.110 ns with the placement estimate that CI uses, so it has a window
-of its own as well.
+The table gives each SRAM at layout r22 from the clock report with
+sign-off's parasitics, slow lead, fast lead, the range of slow lead that
+its slacks allow, and the window.
 
-.. list-table:: SRAMs with their own window, layout r17, slow corner (ns)
+.. list-table:: SRAM leads at layout r22 with sign-off's parasitics (ns)
    :header-rows: 1
 
    * - SRAM
-     - lead
-     - read setup
-     - input setup
-     - input hold
+     - lead at slow
+     - lead at fast
+     - range from the slacks
      - window
+     - verdict
    * - lane 0 bank 0
-     - 0.125
-     - 0.594
-     - 1.232
-     - 0.820
-     - 0.05 to 1.30
+     - 0.180
+     - 0.099
+     - -0.148 to 1.431
+     - 0.150 to 0.250
+     - inside
    * - lane 0 bank 1
-     - 0.604
-     - 1.033
-     - 0.846
-     - 0.891
-     - 0.05 to 1.40
+     - 0.185
+     - 0.088
+     - -0.077 to 1.376
+     - 0.150 to 0.250
+     - inside
    * - lane 0 bank 2
-     - 0.646
-     - 1.106
-     - 1.361
-     - 1.132
-     - 0.05 to 1.95
+     - 0.232
+     - 0.131
+     - -0.009 to 1.675
+     - 0.150 to 0.250
+     - inside
    * - lane 0 bank 3
-     - 0.695
-     - 1.145
-     - 1.324
-     - 1.000
-     - 0.05 to 1.96
+     - 0.193
+     - 0.112
+     - 0.017 to 1.631
+     - 0.150 to 0.250
+     - inside
    * - lane 0 bank 4
-     - 0.267
-     - 0.705
-     - 1.566
-     - 0.772
-     - 0.05 to 1.78
+     - 0.208
+     - 0.122
+     - -0.031 to 1.473
+     - 0.150 to 0.250
+     - inside
+   * - lane 0 bank 5
+     - 0.251
+     - 0.135
+     - 0.033 to 1.579
+     - 0.150 to 0.250
+     - outside
+   * - lane 0 bank 6
+     - 0.107
+     - 0.089
+     - -0.034 to 2.015
+     - 0.150 to 0.250
+     - outside
+   * - lane 0 bank 7
+     - 0.208
+     - 0.132
+     - 0.119 to 2.182
+     - 0.150 to 0.250
+     - inside
    * - lane 1 bank 0
-     - 0.567
-     - 1.045
-     - 0.734
-     - 0.343
-     - 0.28 to 1.25
+     - 0.283
+     - 0.156
+     - 0.028 to 1.072
+     - 0.150 to 0.250
+     - outside
+   * - lane 1 bank 1
+     - 0.150
+     - 0.091
+     - 0.022 to 0.890
+     - 0.150 to 0.250
+     - inside
    * - lane 1 bank 2
-     - 0.630
-     - 1.114
-     - 1.204
-     - 0.238
-     - 0.45 to 1.78
+     - 0.276
+     - 0.146
+     - 0.196 to 1.922
+     - 0.196 to 0.250
+     - outside
    * - lane 1 bank 3
-     - 0.443
-     - 0.902
-     - 0.955
-     - 0.288
-     - 0.21 to 1.34
+     - 0.159
+     - 0.093
+     - 0.082 to 1.681
+     - 0.150 to 0.250
+     - inside
    * - lane 1 bank 4
-     - 0.155
-     - 0.592
-     - 0.974
-     - 0.423
-     - 0.05 to 1.07
+     - 0.205
+     - 0.123
+     - 0.112 to 1.034
+     - 0.150 to 0.250
+     - inside
    * - lane 1 bank 5
-     - 0.117
-     - 0.597
-     - 0.948
-     - 0.481
-     - 0.05 to 1.01
-   * - analysis delay line
-     - 0.492
-     - 2.282
-     - 2.038
-     - 0.507
-     - 0.08 to 1.70
+     - 0.224
+     - 0.153
+     - 0.094 to 0.903
+     - 0.150 to 0.250
+     - inside
+   * - lane 1 bank 6
+     - 0.164
+     - 0.089
+     - 0.076 to 1.473
+     - 0.150 to 0.250
+     - inside
+   * - lane 1 bank 7
+     - 0.244
+     - 0.133
+     - 0.132 to 1.410
+     - 0.150 to 0.250
+     - inside
+   * - analysis
+     - 0.185
+     - 0.121
+     - 0.045 to 1.619
+     - 0.150 to 0.250
+     - inside
    * - history bank 0
-     - 0.367
-     - 0.911
-     - 1.494
-     - 0.383
-     - 0.10 to 1.81
+     - 0.138
+     - 0.065
+     - 0.003 to 1.742
+     - 0.150 to 0.250
+     - outside
+   * - history bank 1
+     - 0.179
+     - 0.064
+     - 0.022 to 1.536
+     - 0.150 to 0.250
+     - inside
    * - history bank 2
-     - 0.402
-     - 0.876
-     - 1.939
-     - 0.404
-     - 0.08 to 2.13
+     - 0.163
+     - 0.063
+     - 0.106 to 2.255
+     - 0.150 to 0.250
+     - inside
    * - history bank 3
-     - 0.275
-     - 0.759
-     - 1.533
-     - 0.293
-     - 0.06 to 1.75
-   * - synthesis delay line
-     - 0.507
-     - 2.282
-     - 2.010
-     - 0.654
-     - 0.05 to 1.69
+     - 0.219
+     - 0.085
+     - 0.152 to 2.107
+     - 0.152 to 0.250
+     - inside
+   * - synthesis
+     - 0.472
+     - 0.204
+     - 0.386 to 1.940
+     - 0.386 to 1.940
+     - inside
 
-The read registers' hold keeps over 4 ns at slow and 1.5 ns at fast for
-every SRAM, so it bounds no window. The lower bounds of lane 1's banks 0, 2
-and 3 come from the hold at their inputs at the fast corner (0.176, 0.100
-and 0.132 ns). The fast corner's range is intersected with the slow one as
-it stands, although a change in the tree moves the fast lead by about half
-as much, so a window is a guard on the layout and not the timing proof;
-sign-off times every path at both corners.
+Five SRAMs stay outside. On the layout tool's own extraction, which the
+routed stage and CI read, the same layout has four outside: lane 0 bank 6,
+lane 1 banks 1, 2 and 3. Only lane 0 bank 6 and lane 1 bank 2 miss on
+both. The two extractions differ by up to 0.048 ns on these leads (lane 1
+bank 0), more than the stage's guard. Lane 0 bank 6 and lane 1 banks 1
+and 3 need 10 to 40 ps more lead on the stage's wires, and the stage finds
+no tree net within reach that gives it. The miss stands in
+``signoff/pending`` as ``sram_clock_lead``. Every lead keeps at least
+63 ps at both corners and lies inside the range that its slacks allow, and
+sign-off's timing passes.

@@ -268,7 +268,29 @@ ideal.
      - not counted
      - not measured
 
+   * - r21
+     - 9bcb73f, ``AEC_CORNER_RC=1``; routed stage of 9fe9b10 to 65db5d1
+     - routed, repaired; trial of the routed clock stage, not taken
+     - +0.43 (flow report)
+     - 0.00 (flow report)
+     - not read
+     - not counted
+     - 0
+     - not counted
+     - not measured
+   * - r22
+     - 65db5d1 (base stages), 5e08d1b (repair)
+     - routed, repaired, streamed; candidate closing layout of release 1.1
+     - +0.345 (sign-off ``--only slack,clocks,frozen``)
+     - 0.00 (same run)
+     - +0.029 fast, both modes (same run)
+     - 13 tracks on 8 edges (congestion report; 47 on 39 at r19)
+     - 0
+     - 129,455 placed, fill aside
+     - not measured
+
 Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
 and has no row.
 Runs r16, a1 to a3 and r17 are recorded in ``r16_r17_closure.rst``, and
-r18a, r18, r19 and the trial r20 in ``r18_r19_release.rst``.
+r18a, r18, r19 and the trial r20 in ``r18_r19_release.rst``, and r21 and
+r22 in ``r21_r22_release_1_1.rst``.

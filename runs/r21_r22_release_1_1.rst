@@ -1,0 +1,199 @@
+=============================================
+Layouts r21 and r22: release 1.1 candidate
+=============================================
+
+Release 1.0 (layout r19, commit baf8431) signed off with four rows in
+``signoff/pending``. Release 1.1 works on three of them at their causes, on
+the frozen RTL, and keeps 1.0's abstract. The RTL, reference model and
+testbench did not change.
+
+1 Pins and outline held
+=======================
+
+Up to r19 the pin placer put the signal pins where global placement
+wanted them, so they moved from layout to layout. ``scripts/release_abstract.py``
+wrote ``flow/abstract_1_0.def`` from r19's final DEF: the die, r19's rows,
+the 22 SRAMs as placed and the whole PINS section. The floorplan step
+creates every signal pin from it (layer, rectangle, place) and fixes it;
+the step stops on a port that the file lacks or a pin that the netlist
+lacks, and global placement stops if a pin has moved. The flow's own
+global placement without pins is then skipped (all pins placed), and its
+pin placer finds none to place.
+
+Sign-off's frozen check on the base (``signoff/aec.toml``, ``[frozen]``
+with the file as start) judges ports, pins, pin order, outline and
+placement; the start holds only the SRAMs, so placement judges their
+places. Runs, each ``signoff run signoff/aec.toml --only frozen`` with its
+own ``--out``:
+
+.. code-block:: text
+
+   -D aec_build=<r19>          PASS  frozen  5 of 5 items passed, 81 s
+   -D aec_build=<first pinned layout>
+                               PASS  frozen  5 of 5 items passed, 89 s
+   -D aec_build=<copy with in_valid moved 10 um, tests/cases/pin_moved.py>
+                               FAIL  frozen  4 of 5 items passed, 94 s
+     fail pins: 1 changes: in_valid (was Metal3 0.0 844.52 0.72 844.72,
+                                     is Metal3 0.0 854.52 0.72 854.72)
+   -D aec_build=<r22>          PASS  frozen  5 of 5 items passed, 69 s
+
+A 10 um move keeps the pin order, so ``pin_order`` passed on the moved
+copy; ``pins`` caught it. ``scripts/lef_compare.py`` found r22's LEF equal
+to r19's in outline and pins (1 macro, 209 pins, 289 rectangles) and fails
+on a copy with one rectangle moved (``make lef-compare-bad``).
+
+2 Crossing
+==========
+
+At r19 ``axi_clk`` reached the crossing registers 0.188 ns ahead of ``clk``
+at slow with sign-off's parasitics, because the clock stage balanced its
+trunk at nominal wire capacitance (record ``r18_r19_release.rst``,
+section 7). ``AEC_CORNER_RC=1`` is now the default. One trunk buffer moves
+the crossing by about 0.12 ns at slow and 0.06 ns at fast, so the clock
+stage tries a smaller buffer or a delay cell after the trunk or in place
+of its last buffer and keeps the one that leaves the worse corner's gap
+least. On r22's estimate the 15 buffers already gave -0.019 / +0.045 ns,
+and no candidate did better. The routed stage (section 3) sizes the last
+trunk cell again on extracted wires and takes it back where its routed
+wires leave the crossing worse; at r21 it took ``sg13g2_buf_4`` to
+``sg13g2_buf_8``, -0.005 / +0.092 to -0.074 / +0.068 ns, and at r22 it
+tried ``sg13g2_buf_2``, which read +0.027 / +0.078 ns once routed, and put
+the ``sg13g2_buf_4`` back.
+
+.. list-table:: Mean ``axi_clk`` less mean ``clk`` at the crossing registers (ns)
+   :header-rows: 1
+
+   * - layout, wires
+     - slow
+     - fast
+   * - r19, sign-off's parasitics
+     - -0.188
+     - +0.016
+   * - r22, the layout tool's extraction (routed stage's measure)
+     - -0.048
+     - +0.054
+   * - r22, own extraction in the clock report (273 and 404 registers)
+     - -0.048
+     - +0.053
+   * - r22, sign-off's parasitics
+     - -0.066
+     - +0.045
+
+3 SRAM clock leads on the routed wires
+======================================
+
+At r19 six SRAMs lay outside their windows, and r20 showed that the
+capacitance alone does not close them: the leads fall by about 0.11 ns
+once routed. ``flow/route_clocks.tcl`` runs at the head of the repair on
+the routed layout. It judges each SRAM by the rule of ``doc/physical.rst``
+section 9, which the clock report now applies as well (the window table
+from r17's slacks is retired), and for up to ten rounds moves the SRAM's
+own buffer to another tree net or sizes it, sizes a late SRAM's repeaters,
+routes the touched nets again and measures the change, taking it back
+where the lead came out further from the aim or a transition over 0.506
+ns.
+
+The stage went through four versions on trial layout r21 and r22's base,
+each run with ``make aec-route-repair``.
+
+.. list-table:: SRAMs outside their windows after the routed stage (own extraction)
+   :header-rows: 1
+
+   * - version
+     - layout
+     - before
+     - after the stage
+     - after the repair
+   * - moves foreseen from the driver's arrival
+     - r21
+     - 12
+     - 5
+     - 2; the repair's slew fixes rebuilt two SRAM clock nets
+   * - changes taken back, repair kept off the clock cells
+     - r21
+     - 13
+     - 1
+     - 1 (lane 0 bank 0, 0.285 ns)
+   * - the same
+     - r22
+     - 15
+     - 6
+     - 6
+   * - foreseen from the net's pin nearest to the buffer, reach 150 um,
+       repeaters sized, nets up the tree looked for 375 um away
+     - r22
+     - 15
+     - 4
+     - 4
+
+A probe on r22 moved lane 0 bank 2's buffer to its parent net alone: the
+foreseen lead was 0.258 ns and the routed result 0.212 ns; sizing that
+buffer to ``sg13g2_buf_2`` was foreseen at 0.163 ns on the unchanged wires
+and read 0.164 ns after routing. Single changes are foreseen to within
+50 ps; several changes in one round on nets of one branch disturb each
+other, which the next round's measure catches.
+
+The case ``tests/cases/sram_clock_late.tcl`` moves lane 0 bank 3's buffer
+on the final r22 layout to the nearest ``clk`` leaf and routes it: the
+clock report fails on it (-0.327 ns at slow, ``make aec-sram-late-bad``),
+and the routed stage run on it brings the SRAM back to 0.174 ns in one
+move (``make aec-sram-late-fix``).
+
+With sign-off's parasitics five SRAMs stay outside at r22 (lane 0 banks 5
+and 6, lane 1 banks 0 and 2, history bank 0), against four on the own
+extraction (lane 0 bank 6, lane 1 banks 1 to 3). The two extractions
+differ by up to 0.048 ns on these leads, more than the stage's 15 ps
+guard. The row ``sram_clock_lead`` stays in ``signoff/pending`` with these
+figures.
+
+4 Room for the ECO
+==================
+
+The released cap on a fixed box was replaced by padding the cells within
+20 um of ``aec_coef_wen``'s registers, wherever placement puts them, before
+every legalization (``flow/eco_room_pad.tcl``; ``doc/physical.rst``
+section 8). The padding does not survive in the database: a padded
+placement written and read again had its gaps closed by the next
+legalization, so each stage pads again. At r22 the region holds 36.9 %
+after legalization and 38.0 % at the end, with three leaves of six sinks;
+the row ``eco_room`` is closed.
+
+5 Hold on the routed layout
+===========================
+
+At r22 with the repair's hold margin just under zero, sign-off's fast
+corner read +0.004 ns on a scan path into ``u_dtd.gain`` (``--only
+slack,clocks,frozen``). The repair now takes hold to 20 ps on the
+extracted wires; the same run then read +0.029 ns at fast and +0.345 ns
+of setup.
+
+6 Runs
+======
+
+.. list-table:: Layouts of this record
+   :header-rows: 1
+
+   * - layout
+     - commit and command
+     - result
+   * - r21
+     - 9bcb73f with ``AEC_CORNER_RC=1`` and the first trunk step, then
+       ``make aec-route-repair`` four times as the routed stage grew
+       (commits 9fe9b10 to 65db5d1); 6 threads
+     - trial of the routed stage, not taken; crossing -0.074 / +0.068 ns
+       on the stage's extraction; one SRAM outside at the end
+   * - r22
+     - 7803a5b with the stage of 65db5d1 (the base stages as at 65db5d1),
+       repair again at 5e08d1b; ``make aec-layout FLOW_THREADS=6``, about
+       7 min
+     - global route 13 tracks over on 8 gcell edges (the congestion
+       report's count, 47 on 39 at r19), 0 router violations in routing
+       and repair; sign-off ``--only slack,clocks,frozen``: setup +0.345,
+       hold +0.029 ns, frozen against 1.0 passed; candidate closing
+       layout of release 1.1
+   * - r22 ECO
+     - ``make aec-eco-synth aec-eco-layout`` on r22
+     - 27 cells added, 61 nets routed again, 0 router violations
+
+``runs/r22_layout.png`` shows r22's placement and ``runs/r22_congestion.png``
+its global route.
