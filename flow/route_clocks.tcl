@@ -14,7 +14,8 @@ namespace eval ::route_clocks {
   variable max_fanout    8
   variable clock_slew    0.506
   variable buffer_cell   sg13g2_buf_8
-  variable buffer_cells  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+  variable buffer_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                          sg13g2_dlygate4sd1_1}
   variable trim_cells    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   variable crossing_plan 0.100
@@ -25,11 +26,15 @@ namespace eval ::route_clocks {
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The rules are nominal; each corner reads a copy scaled as sign-off scales
+# OpenROAD extracts the layout written as DEF (flow/extract_def.tcl); the
+# rules are nominal, and each corner reads a copy scaled as sign-off scales
 # it (times 1.12 at slow, 0.88 at fast)
 proc ::route_clocks::extract {stem} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stem.spef
+  write_def $stem.def
+  set ::env(AEC_EXTRACT_DEF)  $stem.def
+  set ::env(AEC_EXTRACT_SPEF) $stem.spef
+  exec openroad -no_splash -threads [ord::thread_count] -exit \
+    [file join $::route_clocks::flow extract_def.tcl] >& $stem.extract.log
   foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 [file join $::route_clocks::flow scale_spef.py] $stem.spef $factor ${stem}_$corner.spef
     read_spef -corner $corner ${stem}_$corner.spef
@@ -78,6 +83,9 @@ proc ::route_clocks::reroute {insts nets stem} {
   }
   global_route -end_incremental
   detailed_route -output_drc $stem.drc.rpt -verbose 0
+  if {[file size $stem.drc.rpt] > 0} {
+    utl::error FLW 1116 "routing the changed clock nets again left violations ($stem.drc.rpt)"
+  }
   global_route -start_incremental
   extract $stem
   dict size $done
@@ -374,8 +382,14 @@ set learned     [dict create]
 set correction  [dict create]
 set total_moves 0
 
-proc ::route_clocks::slews {buffer} {
-  set found [list [get_property [pin_of [$buffer findITerm A]] slew_max]]
+# Worst transition on the SRAM's clock from its own buffer on, the
+# buffer's input included unless a size alone is judged, which leaves the
+# input as it was
+proc ::route_clocks::slews {buffer {input 1}} {
+  set found {}
+  if {$input} {
+    lappend found [get_property [pin_of [$buffer findITerm A]] slew_max]
+  }
   set net [[$buffer findITerm X] getNet]
   for {set level 0} {$level < 16} {incr level} {
     set next ""
@@ -392,211 +406,237 @@ proc ::route_clocks::slews {buffer} {
   tcl::mathfunc::max {*}$found
 }
 
-global_route -start_incremental
-for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
+# The rounds run at global level, since they share the stage's tables, and
+# once more after the repair on the routed layout: its hold repair moves
+# the SRAMs' input slacks and with them their windows (at trial layout r23
+# lane 1 bank 2's lower bound fell from 0.274 to 0.227 ns, inside the plan,
+# which left its 0.296 ns lead outside).
+proc ::route_clocks::settle {} {
+  uplevel #0 {
+    ::route_clocks::extract $stem
+    global_route -start_incremental
+    for {set round 1} {$round <= $::route_clocks::rounds + 1} {incr round} {
 
-  # Changes of the round before: what each gave, and back where worse
-  set nets  {}
-  set insts {}
-  dict for {name entry} $history {
-    lassign $entry buffer from to old_master new_master foreseen before aim
-    set macro [$block findInst $name]
-    set lead  [dict get [::route_clocks::state $macro] lead_slow]
-    set slew  [::route_clocks::slews $buffer]
-    if {$lead ne "" && $to ne $from} {
-      dict set learned $name [$to getName] [list $lead $new_master]
-      dict set correction $name [expr {max(-0.05, min(0.05, $lead - $foreseen))}]
-    }
-    if {$lead ne "" && $slew <= $::route_clocks::clock_slew && abs($lead - $aim) <= abs($before - $aim) + 0.002} continue
-    if {$to ne $from} {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $from
-      lappend nets $from $to
-      dict set banned $name net [$to getName] 1
-    } else {
-      dict set banned $name size [$new_master getName] 1
-    }
-    if {$new_master ne $old_master} {
-      $buffer swapMaster $old_master
-      lappend insts $buffer
-    }
-    utl::warn FLW 1105 [format "%s: change taken back, lead %s ns for %.3f before, transition %.3f ns" \
-      $name [expr {$lead eq "" ? "-" : [format %.3f $lead]}] $before $slew]
-  }
-  set history [dict create]
-  if {[llength $nets] || [llength $insts]} {
-    ::route_clocks::reroute $insts $nets $stem
-  }
+      # Changes of the round before: what each gave, and back where worse
+      set nets  {}
+      set insts {}
+      dict for {name entry} $history {
+        lassign $entry buffer from to old_master new_master foreseen before aim
+        set macro [$block findInst $name]
+        set lead  [dict get [::route_clocks::state $macro] lead_slow]
+        set slew  [::route_clocks::slews $buffer]
+        if {$lead ne "" && $to ne $from} {
+          dict set learned $name [$to getName] [list $lead $new_master]
+          dict set correction $name [expr {max(-0.05, min(0.05, $lead - $foreseen))}]
+        }
+        if {$lead ne "" && $slew <= $::route_clocks::clock_slew && abs($lead - $aim) <= abs($before - $aim) + 0.002} continue
+        if {$to ne $from} {
+          set input [$buffer findITerm A]
+          $input disconnect
+          $input connect $from
+          lappend nets $from $to
+          dict set banned $name net [$to getName] 1
+        } else {
+          dict set banned $name size [$new_master getName] 1
+        }
+        if {$new_master ne $old_master} {
+          $buffer swapMaster $old_master
+          lappend insts $buffer
+        }
+        utl::warn FLW 1105 [format "%s: change taken back, lead %s ns for %.3f before, transition %.3f ns" \
+          $name [expr {$lead eq "" ? "-" : [format %.3f $lead]}] $before $slew]
+      }
+      set history [dict create]
+      if {[llength $nets] || [llength $insts]} {
+        ::route_clocks::reroute $insts $nets $stem
+      }
 
-  set outside {}
-  foreach macro $srams {
-    set state  [::route_clocks::state $macro]
-    set window [::route_clocks::window $state]
-    if {$window eq ""} {
-      utl::warn FLW 1106 "[$macro getName]: no lead or slack to judge its clock by"
-      continue
-    }
-    if {![::route_clocks::inside $state $window]} {
-      lappend outside [list $macro $state $window]
-    }
-  }
-  utl::info FLW 1101 "round $round: [llength $outside] of [llength $srams] SRAMs outside their lead windows"
-  if {![llength $outside] || $round > $::route_clocks::rounds} break
-
-  set tree  [::route_clocks::tree_nets $block]
-  set nets  {}
-  set insts {}
-  foreach entry $outside {
-    lassign $entry macro state window
-    set name   [$macro getName]
-    set buffer [::route_clocks::own_buffer $macro]
-    if {$buffer eq ""} {
-      set buffer [::route_clocks::add_buffer $block $macro]
-      lappend insts $buffer
-      utl::info FLW 1107 "$name: lead [format %.3f [dict get $state lead_slow]] ns, clock buffer of its own added"
-      continue
-    }
-    set aim    [::route_clocks::aim $state $window]
-    set lead   [dict get $state lead_slow]
-    set input  [$buffer findITerm A]
-    set here   [$input getNet]
-    set now    [::route_clocks::arrival [::route_clocks::pin_of $input] slow]
-    set master [$buffer getMaster]
-    lassign [$input getAvgXY] found bx by
-
-    # Repeaters on the way to a late SRAM go up to the strongest buffer,
-    # where that brings the lead nearer to the aim
-    set repeaters {}
-    set net [[$buffer findITerm X] getNet]
-    for {set level 0} {$level < 16} {incr level} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match sram_clock_repeat* [[$iterm getInst] getName]]} {
-          set next [$iterm getInst]
+      set outside {}
+      foreach macro $srams {
+        set state  [::route_clocks::state $macro]
+        set window [::route_clocks::window $state]
+        if {$window eq ""} {
+          utl::warn FLW 1106 "[$macro getName]: no lead or slack to judge its clock by"
+          continue
+        }
+        if {![::route_clocks::inside $state $window]} {
+          lappend outside [list $macro $state $window]
         }
       }
-      if {$next eq ""} break
-      lappend repeaters $next
-      set net [[$next findITerm X] getNet]
-    }
-    set strongest [[ord::get_db] findMaster [lindex $::route_clocks::buffer_cells end-1]]
-    set weaker [lmap repeater $repeaters {expr {[$repeater getMaster] eq $strongest ? [continue] : $repeater}}]
-    if {$lead < $aim && [llength $weaker]} {
-      set masters [lmap repeater $weaker {$repeater getMaster}]
-      foreach repeater $weaker {
-        $repeater swapMaster $strongest
-      }
-      set trial [dict get [::route_clocks::state $macro] lead_slow]
-      if {$trial ne "" && abs($trial - $aim) < abs($lead - $aim) - 0.003
-          && [::route_clocks::slews $buffer] <= $::route_clocks::clock_slew} {
-        lappend insts {*}$weaker
+      utl::info FLW 1101 "round $round: [llength $outside] of [llength $srams] SRAMs outside their lead windows"
+      if {![llength $outside] || $round > $::route_clocks::rounds} break
+
+      set tree  [::route_clocks::tree_nets $block]
+      set nets  {}
+      set insts {}
+      foreach entry $outside {
+        lassign $entry macro state window
+        set name   [$macro getName]
+        set buffer [::route_clocks::own_buffer $macro]
+        if {$buffer eq ""} {
+          set buffer [::route_clocks::add_buffer $block $macro]
+          lappend insts $buffer
+          utl::info FLW 1107 "$name: lead [format %.3f [dict get $state lead_slow]] ns, clock buffer of its own added"
+          continue
+        }
+        set aim    [::route_clocks::aim $state $window]
+        set lead   [dict get $state lead_slow]
+        set input  [$buffer findITerm A]
+        set here   [$input getNet]
+        set now    [::route_clocks::arrival [::route_clocks::pin_of $input] slow]
+        set master [$buffer getMaster]
+        lassign [$input getAvgXY] found bx by
+
+        # Repeaters between the SRAM's buffer and its clock pin
+        set repeaters {}
+        set net [[$buffer findITerm X] getNet]
+        for {set level 0} {$level < 16} {incr level} {
+          set next ""
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match sram_clock_repeat* [[$iterm getInst] getName]]} {
+              set next [$iterm getInst]
+            }
+          }
+          if {$next eq ""} break
+          lappend repeaters $next
+          set net [[$next findITerm X] getNet]
+        }
+
+        # Each size on the present net
+        set sizes [dict create [$master getName] [list $master 0.0]]
+        foreach cell $::route_clocks::buffer_cells {
+          set other [[ord::get_db] findMaster $cell]
+          if {$other eq $master || [dict exists $banned $name size $cell]} continue
+          $buffer swapMaster $other
+          set trial [dict get [::route_clocks::state $macro] lead_slow]
+          if {$trial ne "" && [::route_clocks::slews $buffer 0] <= $::route_clocks::clock_slew} {
+            dict set sizes $cell [list $other [expr {$trial - $lead}]]
+          }
+        }
+        $buffer swapMaster $master
+
+        # Each tree net with a pin within reach. The nets up the tree from the
+        # present one, whose arrivals come a buffer level earlier each, are
+        # looked for two and a half times as far: at trial layout r22 four SRAMs
+        # that needed 10 to 40 ps more lead had no earlier net within reach.
+        set offset [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
+        set above  [dict create]
+        set up     $here
+        for {set level 0} {$level < 3} {incr level} {
+          set driver [::route_clocks::driver $up]
+          if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} break
+          set up [[[$driver getInst] findITerm A] getNet]
+          dict set above [$up getName] 1
+        }
+        set places [list [list $here $lead 0.0]]
+        foreach net $tree {
+          set reach [expr {[dict exists $above [$net getName]] ? 2.5 * $::route_clocks::reach : $::route_clocks::reach}]
+          if {$net eq $here || [::route_clocks::fanout $net] >= $::route_clocks::max_fanout} continue
+          if {[dict exists $room [$net getName]] || [dict exists $banned $name net [$net getName]]} continue
+          set driver [::route_clocks::driver $net]
+          if {[string match sram_clock* [[$driver getInst] getName]]} continue
+
+          # The net's pin nearest to the buffer, where the new branch leaves it
+          set near ""
+          foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found dx dy
+            set distance [expr {(abs($dx - $bx) + abs($dy - $by)) / double($dbu)}]
+            if {$near eq "" || $distance < [lindex $near 1]} {
+              set near [list $iterm $distance]
+            }
+          }
+          lassign $near near distance
+          if {$distance > $reach} continue
+          if {[dict exists $learned $name [$net getName]]} {
+            lassign [dict get $learned $name [$net getName]] given used
+            set shift 0.0
+            if {[dict exists $sizes [$used getName]]} {
+              set shift [lindex [dict get $sizes [$used getName]] 1]
+            }
+            set foreseen [expr {$given - $shift}]
+          } else {
+            set time [::route_clocks::arrival [::route_clocks::pin_of $near] slow]
+            if {$time eq ""} continue
+            set foreseen [expr {$lead - ($time + $::route_clocks::wire_delay * $distance - $now) + $offset}]
+          }
+          lappend places [list $net $foreseen $distance]
+        }
+
+        set best [list [expr {abs($lead - $aim)}] $here $master $lead 0.0]
+        foreach place $places {
+          lassign $place net foreseen distance
+          dict for {cell size} $sizes {
+            lassign $size other shift
+            set miss [expr {abs($foreseen + $shift - $aim)}]
+            if {$miss < [lindex $best 0] - 0.005} {
+              set best [list $miss $net $other [expr {$foreseen + $shift}] $distance]
+            }
+          }
+        }
+        lassign $best miss net other foreseen distance
+        # Where no net or size of the buffer does better, the buffer and its
+        # repeaters are sized together: at trial layout r23 lane 0 bank 6
+        # read 0.107 ns with a delay cell as its buffer and 0.357 ns with
+        # sg13g2_buf_2, and only its repeater could split the difference.
+        # Sizes alone are judged on the unchanged wires, which at r22 gave
+        # the routed result to within 1 ps.
+        if {$net eq $here && $other eq $master && [llength $repeaters]} {
+          set before [lmap repeater $repeaters {$repeater getMaster}]
+          set pick [list [expr {abs($lead - $aim)}] $master [lindex $before 0]]
+          foreach cell $::route_clocks::buffer_cells {
+            set own [[ord::get_db] findMaster $cell]
+            $buffer swapMaster $own
+            foreach chain_cell $::route_clocks::buffer_cells {
+              set chain [[ord::get_db] findMaster $chain_cell]
+              foreach repeater $repeaters {
+                $repeater swapMaster $chain
+              }
+              set trial [dict get [::route_clocks::state $macro] lead_slow]
+              if {$trial ne "" && abs($trial - $aim) < [lindex $pick 0] - 0.003
+                  && [::route_clocks::slews $buffer 0] <= $::route_clocks::clock_slew} {
+                set pick [list [expr {abs($trial - $aim)}] $own $chain $trial]
+              }
+            }
+          }
+          lassign $pick miss own chain trial
+          $buffer swapMaster $own
+          foreach repeater $repeaters master_before $before {
+            $repeater swapMaster [expr {[llength $pick] > 3 ? $chain : $master_before}]
+          }
+          if {[llength $pick] > 3} {
+            lappend insts $buffer {*}$repeaters
+            incr total_moves
+            utl::info FLW 1114 [format "%s: lead %.3f ns, aim %.3f; buffer as %s and %d repeaters as %s, for %.3f" \
+              $name $lead $aim [$own getName] [llength $repeaters] [$chain getName] $trial]
+            continue
+          }
+        }
+        if {$net eq $here && $other eq $master} {
+          utl::info FLW 1104 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; no tree net or size does better" \
+            $name $lead {*}$window $aim]
+          continue
+        }
+        if {$net ne $here} {
+          $input disconnect
+          $input connect $net
+          lappend nets $here $net
+        }
+        if {$other ne $master} {
+          $buffer swapMaster $other
+          lappend insts $buffer
+        }
+        dict set history $name [list $buffer $here $net $master $other $foreseen $lead $aim]
         incr total_moves
-        utl::info FLW 1114 [format "%s: lead %.3f ns, %d repeaters made %s, lead %.3f" \
-          $name $lead [llength $weaker] [$strongest getName] $trial]
-        set lead $trial
-      } else {
-        foreach repeater $weaker master_before $masters {
-          $repeater swapMaster $master_before
-        }
+        utl::info FLW 1102 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; buffer on %s (%.0f um) as %s, for %.3f" \
+          $name $lead {*}$window $aim [$net getName] $distance [$other getName] $foreseen]
       }
+      if {![llength $nets] && ![llength $insts]} break
+      set count [::route_clocks::reroute $insts $nets $stem]
+      utl::info FLW 1108 "round $round: $count nets routed again"
     }
-
-    # Each size on the present net
-    set sizes [dict create [$master getName] [list $master 0.0]]
-    foreach cell $::route_clocks::buffer_cells {
-      set other [[ord::get_db] findMaster $cell]
-      if {$other eq $master || [dict exists $banned $name size $cell]} continue
-      $buffer swapMaster $other
-      set trial [dict get [::route_clocks::state $macro] lead_slow]
-      if {$trial ne "" && [::route_clocks::slews $buffer] <= $::route_clocks::clock_slew} {
-        dict set sizes $cell [list $other [expr {$trial - $lead}]]
-      }
-    }
-    $buffer swapMaster $master
-
-    # Each tree net with a pin within reach. The nets up the tree from the
-    # present one, whose arrivals come a buffer level earlier each, are
-    # looked for two and a half times as far: at trial layout r22 four SRAMs
-    # that needed 10 to 40 ps more lead had no earlier net within reach.
-    set offset [expr {[dict exists $correction $name] ? [dict get $correction $name] : 0.0}]
-    set above  [dict create]
-    set up     $here
-    for {set level 0} {$level < 3} {incr level} {
-      set driver [::route_clocks::driver $up]
-      if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)} [[[$driver getInst] getMaster] getName]]} break
-      set up [[[$driver getInst] findITerm A] getNet]
-      dict set above [$up getName] 1
-    }
-    set places [list [list $here $lead 0.0]]
-    foreach net $tree {
-      set reach [expr {[dict exists $above [$net getName]] ? 2.5 * $::route_clocks::reach : $::route_clocks::reach}]
-      if {$net eq $here || [::route_clocks::fanout $net] >= $::route_clocks::max_fanout} continue
-      if {[dict exists $room [$net getName]] || [dict exists $banned $name net [$net getName]]} continue
-      set driver [::route_clocks::driver $net]
-      if {[string match sram_clock* [[$driver getInst] getName]]} continue
-
-      # The net's pin nearest to the buffer, where the new branch leaves it
-      set near ""
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found dx dy
-        set distance [expr {(abs($dx - $bx) + abs($dy - $by)) / double($dbu)}]
-        if {$near eq "" || $distance < [lindex $near 1]} {
-          set near [list $iterm $distance]
-        }
-      }
-      lassign $near near distance
-      if {$distance > $reach} continue
-      if {[dict exists $learned $name [$net getName]]} {
-        lassign [dict get $learned $name [$net getName]] given used
-        set shift 0.0
-        if {[dict exists $sizes [$used getName]]} {
-          set shift [lindex [dict get $sizes [$used getName]] 1]
-        }
-        set foreseen [expr {$given - $shift}]
-      } else {
-        set time [::route_clocks::arrival [::route_clocks::pin_of $near] slow]
-        if {$time eq ""} continue
-        set foreseen [expr {$lead - ($time + $::route_clocks::wire_delay * $distance - $now) + $offset}]
-      }
-      lappend places [list $net $foreseen $distance]
-    }
-
-    set best [list [expr {abs($lead - $aim)}] $here $master $lead 0.0]
-    foreach place $places {
-      lassign $place net foreseen distance
-      dict for {cell size} $sizes {
-        lassign $size other shift
-        set miss [expr {abs($foreseen + $shift - $aim)}]
-        if {$miss < [lindex $best 0] - 0.005} {
-          set best [list $miss $net $other [expr {$foreseen + $shift}] $distance]
-        }
-      }
-    }
-    lassign $best miss net other foreseen distance
-    if {$net eq $here && $other eq $master} {
-      utl::info FLW 1104 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; no tree net or size does better" \
-        $name $lead {*}$window $aim]
-      continue
-    }
-    if {$net ne $here} {
-      $input disconnect
-      $input connect $net
-      lappend nets $here $net
-    }
-    if {$other ne $master} {
-      $buffer swapMaster $other
-      lappend insts $buffer
-    }
-    dict set history $name [list $buffer $here $net $master $other $foreseen $lead $aim]
-    incr total_moves
-    utl::info FLW 1102 [format "%s: lead %.3f ns, window %.3f to %.3f (%s), aim %.3f; buffer on %s (%.0f um) as %s, for %.3f" \
-      $name $lead {*}$window $aim [$net getName] $distance [$other getName] $foreseen]
   }
-  if {![llength $nets] && ![llength $insts]} break
-  set count [::route_clocks::reroute $insts $nets $stem]
-  utl::info FLW 1108 "round $round: $count nets routed again"
 }
+::route_clocks::settle
 
 # ----------------------------------------------------------------------------
 # axi_clk trunk

@@ -175,9 +175,11 @@ utl::info FLW 972 "[dict size $nets] nets routed again"
 
 global_route -end_incremental
 detailed_route -output_drc $reports/6_0_route_repair_drc.rpt -verbose 1
-check_antennas -report_file $reports/6_0_route_repair_antennas.log
 
-# The leads once more, on the repaired layout's wires
+# The SRAM leads once more, on the repaired layout's wires
+::route_clocks::settle
+global_route -end_incremental
+check_antennas -report_file $reports/6_0_route_repair_antennas.log
 ::route_clocks::extract $results/6_0_route_repaired
 ::route_clocks::report $srams
 
