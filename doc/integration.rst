@@ -585,8 +585,8 @@ The abstract of release 1.1 keeps release 1.0's. ``scripts/lef_compare.py``
 compares the outline and every pin's direction, use, layers and rectangles
 of two LEF views, order aside (``make abstract-check ABSTRACT_REF=...``),
 and fails on a copy with one pin rectangle moved (``make lef-compare-bad``).
-On the views of layout r19 and of layout r22 (``make aec-views``) it found
-1 macro, 209 pins and 289 pin rectangles equal. The obstructions and the
+On the views of layout r19 and of layouts r22 and r23 (``make aec-views``)
+it found 1 macro, 209 pins and 289 pin rectangles equal. The obstructions and the
 antenna figures of the pins differ, so the chip's routing and antenna
 checks take 1.1's LEF.
 
@@ -594,40 +594,40 @@ The Liberty views change at the ports with the clock tree. Both releases
 have the same 207 signal pins and the same arcs. The table gives the clock
 insertion delay that the views carry, over their input slew range.
 
-.. list-table:: Clock insertion delay in the Liberty views (ns), r19 (1.0) and r22
+.. list-table:: Clock insertion delay in the Liberty views (ns), r19 (1.0) and r23
    :header-rows: 1
 
    * - clock and corner
      - least, 1.0
      - most, 1.0
-     - least, r22
-     - most, r22
+     - least, r23
+     - most, r23
    * - ``clk``, slow
      - 1.805 to 1.971
      - 2.752 to 2.917
-     - 2.065 to 2.314
-     - 2.784 to 3.033
+     - 2.060 to 2.310
+     - 2.800 to 3.050
    * - ``axi_clk``, slow
      - 2.438 to 2.738
      - 2.456 to 2.756
-     - 2.691 to 2.991
-     - 2.709 to 3.009
+     - 2.765 to 3.065
+     - 2.783 to 3.083
    * - ``clk``, fast
      - 0.683 to 0.769
      - 1.022 to 1.107
-     - 0.821 to 0.956
-     - 1.088 to 1.223
+     - 0.819 to 0.954
+     - 1.083 to 1.218
    * - ``axi_clk``, fast
      - 1.023 to 1.199
      - 1.033 to 1.210
-     - 1.115 to 1.292
-     - 1.124 to 1.301
+     - 1.140 to 1.316
+     - 1.148 to 1.325
 
 Over the largest entry of each arc's table at slow, clock-to-output grows by
-a median of 0.15 ns (-0.39 to +0.77 ns over the 170 arcs), setup by 0.00 ns
-(-0.65 to +0.77 ns over 110) and hold by 0.07 ns (-0.64 to +0.56 ns over
-108); at fast by about a third as much. The ``clk`` pin's capacitance rises
-from 49.3 to 74.2 fF at slow. The chip must time with 1.1's Liberty views.
+a median of 0.16 ns (-0.39 to +0.85 ns over the 170 arcs), setup changes by
+-0.06 ns (-0.72 to +0.70 ns over 110) and hold by +0.11 ns (-0.58 to
++0.64 ns over 108); at fast by about a third as much. The ``clk`` pin's
+capacitance rises from 49.3 to 74.2 fF at slow. The chip must time with 1.1's Liberty views.
 
 Sign-off's DRC ran without the kit's extra rules and without density checks
 (README, section 1). The chip must check density over the block, which holds

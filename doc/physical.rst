@@ -211,7 +211,7 @@ the slow corner, in three rounds with a cost that weighs a late clock four
 times an early one, and then moves any SRAM whose lead is under 50 ps at
 either corner up the tree. The fast corner's leads are smaller, since the
 tree's delay shrinks by more than half there. ``axi_clk`` gets a trunk of
-``sg13g2_buf_4`` below its pin (15 at layout r22), so that its mean arrival
+``sg13g2_buf_4`` below its pin (15 at layouts r22 and r23), so that its mean arrival
 at the crossing registers matches that of ``clk``. One trunk buffer moves
 the crossing by about 0.12 ns at slow and 0.06 ns at fast, so the stage then
 tries a smaller buffer or a delay cell after the trunk or in place of its
@@ -222,55 +222,62 @@ at slow and 0.88 at fast (``flow/corner_rc.tcl``; ``AEC_CORNER_RC=0``
 rebuilds release 1.0, which estimated at the nominal capacitance).
 
 The routed stage (``flow/route_clocks.tcl``) runs at the head of the repair
-on the routed layout. It extracts the wires, scales their capacitance per
-corner as sign-off does, and reads each SRAM's lead and its four slacks
-(section 9). For up to ten rounds, each SRAM outside its window gets the
-tree net for its own buffer's input and the size of that buffer that bring
-its lead nearest to the window's middle. A net tried before is foreseen by
-what it gave, any other by the arrival at its pin nearest to the buffer and
-the wire from there. A late SRAM's repeaters go up to ``sg13g2_buf_16``
-where that helps. The next round measures each change and takes it back
-where the lead came out further from the aim, or where a transition at the
-SRAM's clock pin or its buffer exceeds 0.506 ns (15 % under the SRAM's
-0.595 ns limit). Only the touched nets are routed again between rounds, and
-an SRAM that no tree net within reach brings inside is reported by name.
-The last cell of the ``axi_clk`` trunk is then sized on the same wires, and
-goes back where its routed wires leave the crossing worse. The repair that
-follows leaves these cells untouched: at trial layout r21 its slew repair
-rebuilt two SRAM clock nets and moved their leads by 60 to 110 ps.
+on the routed layout, and its rounds run again after that repair. Its
+wires come from OpenROAD's extraction of the layout written as DEF
+(``flow/extract_def.tcl``), scaled per corner as sign-off scales them: the
+layout tool's own extraction read SRAM leads at layout r22 up to 48 ps
+short of sign-off's parasitics, and OpenROAD's gives them to the ps. The
+stage reads each SRAM's lead and its four slacks (section 9). For up to
+ten rounds, each SRAM outside its window gets the tree net for its own
+buffer's input and the size of that buffer that bring its lead nearest to
+the window's middle. A net tried before is foreseen by what it gave, any
+other by the arrival at its pin nearest to the buffer and the wire from
+there; nets up the tree are looked for 375 um away, others 150 um. Where
+no net or size does better, the buffer and its repeaters are sized
+together. The next round measures each change and takes it back where the
+lead came out further from the aim, or where a transition at the SRAM's
+clock pin or its buffer exceeds 0.506 ns (15 % under the SRAM's 0.595 ns
+limit). Only the touched nets are routed again between rounds, and an
+SRAM that no change brings inside is reported by name. The last cell of
+the ``axi_clk`` trunk is then sized on the same wires, and goes back where
+its routed wires leave the crossing worse. The repair that follows leaves
+these cells untouched: at trial layout r21 its slew repair rebuilt two
+SRAM clock nets and moved their leads by 60 to 110 ps. Its hold repair,
+however, moves the SRAMs' input slacks and so their windows, which is why
+the rounds run once more after it.
 
-The table gives the clock figures of layout r22 from the clock report with
+The table gives the clock figures of layout r23 from the clock report with
 sign-off's parasitics (``make aec-clock-report AEC_CLOCK_STAGE=6_final
 AEC_SPEF_DIR=...``, run on the parasitics of ``signoff run --only
-slack,clocks,frozen`` on r22).
+slack,clocks,frozen`` on r23).
 
-.. list-table:: Clock figures at layout r22 (``scripts/clock_report.tcl`` with sign-off's parasitics)
+.. list-table:: Clock figures at layout r23 (``scripts/clock_report.tcl`` with sign-off's parasitics)
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``clk`` skew at the 15,487 flops, least to most arrival
-     - 0.406 ns
+     - 0.427 ns
      - 0.167 ns
    * - ``clk`` insertion delay at the flops, least to most
-     - 2.587 to 2.993 ns
+     - 2.587 to 3.014 ns
      - 1.040 to 1.207 ns
    * - ``axi_clk`` skew at its 354 flops
      - 0.021 ns
      - 0.016 ns
    * - mean ``axi_clk`` less mean ``clk`` at the crossing registers
-     - -0.066 ns
-     - +0.045 ns
+     - -0.023 ns
+     - +0.056 ns
    * - SRAM lead over its read registers
-     - 0.107 to 0.472 ns
-     - 0.063 to 0.204 ns
+     - 0.178 to 0.478 ns
+     - 0.067 to 0.206 ns
    * - worst transition at a clock pin, func and shift
-     - 0.440 ns
-     - 0.169 ns
+     - 0.439 ns
+     - 0.168 ns
 
-The crossing stays inside the plan's 0.1 ns at both corners. Five SRAMs
-stay outside their windows with sign-off's parasitics (section 9).
+The crossing stays inside the plan's 0.1 ns at both corners, and every
+SRAM lies inside its window (section 9).
 
 An SRAM that moves up the tree takes its own ``sg13g2_buf_8`` with it, and
 a buffer far from its new tree net stands beside that net's driver. At
@@ -339,7 +346,8 @@ global placement only, cleared channel 2 north but moved the overflow into
 the spine below the synthesis delay line (45 and 35 edges). With the
 macro gaps of layout r18 each channel is 1.92 um narrower, and 33 gcell
 edges stay over by 35 tracks (``runs/r18_congestion.png``); the detailed
-router again finished with no violation. At layout r22, with the signal
+router again finished with no violation. At layout r22 (and r23, which is
+the same up to the repair on the routed layout), with the signal
 pins where release 1.0 has them and the cells beside ``aec_coef_wen``
 padded, global route leaves 13 tracks over on 8 gcell edges by the count
 of the router's congestion report (47 on 39 at r19 by the same count), and
@@ -409,9 +417,10 @@ neighbour than its padding would fail the placement check.
 Results
 -------
 
-The table gives the measure after each stage of layout r22.
+The table gives the measure after each stage of layout r23, whose stages
+up to the routed repair are r22's.
 
-.. list-table:: ECO room by stage, layout r22 (``scripts/eco_room.tcl``)
+.. list-table:: ECO room by stage, layout r23 (``scripts/eco_room.tcl``)
    :header-rows: 1
 
    * - stage
@@ -431,10 +440,10 @@ The table gives the measure after each stage of layout r22.
      - 37.9 %
    * - final, after the repair on the routed layout
      - as at the clock tree
-     - 38.0 %
+     - 38.2 %
 
 The unit's nine registers hang on three leaves of six sinks each, so each
-keeps two free. The ECO revision built on r22 by ``flow/eco_holdoff.tcl``
+keeps two free. The ECO revision built on r23 by ``flow/eco_holdoff.tcl``
 added 27 cells and routed 61 nets again with no router violation; its
 sign-off judges that no base cell moved. At the first layout with padding
 (commit b96f045, with the pins from placement) the region read 34.6 % after
@@ -483,8 +492,8 @@ layouts missed the plan. The table compares them.
      - 39.8 %
      - 3, 3, 6, 6, 6
      - passed
-   * - r22, padding, pins from release 1.0
-     - 38.0 %
+   * - r23, padding, pins from release 1.0
+     - 38.2 %
      - 6, 6, 6
      - passed
 
@@ -492,7 +501,7 @@ At r17 global placement put the unit 350 um west of the box, in the
 spine of column 1. At r19 its registers stood just above the box (y 1,043
 to 1,074 um, the box's top at 1,024.5 um), where the region held 59.5 %
 after slew repair and 62.4 % at the end. The miss stood in
-``signoff/pending`` as ``eco_room`` for release 1.0 and is closed at r22.
+``signoff/pending`` as ``eco_room`` for release 1.0 and is closed at r22 and r23.
 
 9 SRAM clock lead windows
 =========================
@@ -513,11 +522,11 @@ guard of 15 ps inside the window. Until layout r19 the windows of single
 SRAMs were derived once from r17's slacks and kept in a table; that table
 is retired.
 
-The table gives each SRAM at layout r22 from the clock report with
+The table gives each SRAM at layout r23 from the clock report with
 sign-off's parasitics, slow lead, fast lead, the range of slow lead that
 its slacks allow, and the window.
 
-.. list-table:: SRAM leads at layout r22 with sign-off's parasitics (ns)
+.. list-table:: SRAM leads at layout r23 with sign-off's parasitics (ns)
    :header-rows: 1
 
    * - SRAM
@@ -527,145 +536,141 @@ its slacks allow, and the window.
      - window
      - verdict
    * - lane 0 bank 0
-     - 0.180
-     - 0.099
-     - -0.148 to 1.431
+     - 0.181
+     - 0.100
+     - -0.148 to 1.343
      - 0.150 to 0.250
      - inside
    * - lane 0 bank 1
-     - 0.185
-     - 0.088
-     - -0.077 to 1.376
+     - 0.187
+     - 0.089
+     - -0.078 to 1.276
      - 0.150 to 0.250
      - inside
    * - lane 0 bank 2
-     - 0.232
-     - 0.131
-     - -0.009 to 1.675
+     - 0.192
+     - 0.122
+     - -0.015 to 1.610
      - 0.150 to 0.250
      - inside
    * - lane 0 bank 3
-     - 0.193
-     - 0.112
-     - 0.017 to 1.631
+     - 0.178
+     - 0.114
+     - 0.024 to 1.564
      - 0.150 to 0.250
      - inside
    * - lane 0 bank 4
-     - 0.208
-     - 0.122
-     - -0.031 to 1.473
+     - 0.179
+     - 0.118
+     - -0.026 to 1.410
      - 0.150 to 0.250
      - inside
    * - lane 0 bank 5
-     - 0.251
-     - 0.135
-     - 0.033 to 1.579
+     - 0.183
+     - 0.115
+     - -0.008 to 1.517
      - 0.150 to 0.250
-     - outside
+     - inside
    * - lane 0 bank 6
-     - 0.107
-     - 0.089
-     - -0.034 to 2.015
+     - 0.178
+     - 0.134
+     - 0.036 to 1.977
      - 0.150 to 0.250
-     - outside
+     - inside
    * - lane 0 bank 7
-     - 0.208
-     - 0.132
-     - 0.119 to 2.182
+     - 0.212
+     - 0.134
+     - 0.137 to 2.135
      - 0.150 to 0.250
      - inside
    * - lane 1 bank 0
-     - 0.283
-     - 0.156
-     - 0.028 to 1.072
+     - 0.188
+     - 0.111
+     - -0.011 to 0.965
      - 0.150 to 0.250
-     - outside
+     - inside
    * - lane 1 bank 1
-     - 0.150
-     - 0.091
-     - 0.022 to 0.890
+     - 0.203
+     - 0.128
+     - 0.036 to 0.809
      - 0.150 to 0.250
      - inside
    * - lane 1 bank 2
-     - 0.276
-     - 0.146
-     - 0.196 to 1.922
-     - 0.196 to 0.250
-     - outside
+     - 0.197
+     - 0.112
+     - 0.174 to 1.829
+     - 0.174 to 0.250
+     - inside
    * - lane 1 bank 3
-     - 0.159
-     - 0.093
-     - 0.082 to 1.681
+     - 0.200
+     - 0.121
+     - 0.113 to 1.601
      - 0.150 to 0.250
      - inside
    * - lane 1 bank 4
-     - 0.205
-     - 0.123
-     - 0.112 to 1.034
+     - 0.190
+     - 0.126
+     - 0.114 to 1.043
      - 0.150 to 0.250
      - inside
    * - lane 1 bank 5
-     - 0.224
-     - 0.153
-     - 0.094 to 0.903
+     - 0.229
+     - 0.154
+     - 0.097 to 0.815
      - 0.150 to 0.250
      - inside
    * - lane 1 bank 6
-     - 0.164
-     - 0.089
-     - 0.076 to 1.473
+     - 0.183
+     - 0.100
+     - 0.095 to 1.402
      - 0.150 to 0.250
      - inside
    * - lane 1 bank 7
-     - 0.244
-     - 0.133
-     - 0.132 to 1.410
+     - 0.187
+     - 0.116
+     - 0.103 to 1.374
      - 0.150 to 0.250
      - inside
    * - analysis
-     - 0.185
-     - 0.121
-     - 0.045 to 1.619
+     - 0.210
+     - 0.134
+     - 0.058 to 1.636
      - 0.150 to 0.250
      - inside
    * - history bank 0
-     - 0.138
-     - 0.065
-     - 0.003 to 1.742
+     - 0.187
+     - 0.105
+     - 0.012 to 1.627
      - 0.150 to 0.250
-     - outside
+     - inside
    * - history bank 1
-     - 0.179
-     - 0.064
-     - 0.022 to 1.536
+     - 0.184
+     - 0.067
+     - 0.019 to 1.427
      - 0.150 to 0.250
      - inside
    * - history bank 2
-     - 0.163
-     - 0.063
-     - 0.106 to 2.255
+     - 0.178
+     - 0.074
+     - 0.131 to 2.226
      - 0.150 to 0.250
      - inside
    * - history bank 3
-     - 0.219
-     - 0.085
-     - 0.152 to 2.107
-     - 0.152 to 0.250
+     - 0.210
+     - 0.081
+     - 0.143 to 1.999
+     - 0.150 to 0.250
      - inside
    * - synthesis
-     - 0.472
-     - 0.204
-     - 0.386 to 1.940
-     - 0.386 to 1.940
+     - 0.478
+     - 0.206
+     - 0.388 to 1.943
+     - 0.388 to 1.943
      - inside
 
-Five SRAMs stay outside. On the layout tool's own extraction, which the
-routed stage and CI read, the same layout has four outside: lane 0 bank 6,
-lane 1 banks 1, 2 and 3. Only lane 0 bank 6 and lane 1 bank 2 miss on
-both. The two extractions differ by up to 0.048 ns on these leads (lane 1
-bank 0), more than the stage's guard. Lane 0 bank 6 and lane 1 banks 1
-and 3 need 10 to 40 ps more lead on the stage's wires, and the stage finds
-no tree net within reach that gives it. The miss stands in
-``signoff/pending`` as ``sram_clock_lead``. Every lead keeps at least
-63 ps at both corners and lies inside the range that its slacks allow, and
-sign-off's timing passes.
+Every SRAM lies inside its window, and the least lead is 67 ps at fast.
+The synthesis delay line's slacks leave no lead inside the plan, since
+they need a lead of at least 0.388 ns, so its window is its range. At
+layout r22, whose routed stage read the layout tool's own extraction, five
+SRAMs stayed outside with sign-off's parasitics; that extraction read their
+leads up to 48 ps short (``runs/r21_r22_r23_release_1_1.rst``).

@@ -1,6 +1,6 @@
-=============================================
-Layouts r21 and r22: release 1.1 candidate
-=============================================
+==================================================
+Layouts r21 to r23: release 1.1 closing layout
+==================================================
 
 Release 1.0 (layout r19, commit baf8431) signed off with four rows in
 ``signoff/pending``. Release 1.1 works on three of them at their causes, on
@@ -139,12 +139,53 @@ clock report fails on it (-0.327 ns at slow, ``make aec-sram-late-bad``),
 and the routed stage run on it brings the SRAM back to 0.174 ns in one
 move (``make aec-sram-late-fix``).
 
-With sign-off's parasitics five SRAMs stay outside at r22 (lane 0 banks 5
-and 6, lane 1 banks 0 and 2, history bank 0), against four on the own
-extraction (lane 0 bank 6, lane 1 banks 1 to 3). The two extractions
-differ by up to 0.048 ns on these leads, more than the stage's 15 ps
-guard. The row ``sram_clock_lead`` stays in ``signoff/pending`` with these
-figures.
+With sign-off's parasitics five SRAMs stayed outside at r22 (lane 0 banks
+5 and 6, lane 1 banks 0 and 2, history bank 0), against four on the
+stage's extraction (lane 0 bank 6, lane 1 banks 1 to 3). The two
+extractions differ by up to 0.048 ns on these leads, more than the stage's
+15 ps guard.
+
+Sign-off extracts with OpenROAD from the same rules; the stage used the
+layout tool's own extraction. OpenROAD's extraction of r22's final DEF,
+scaled as sign-off scales it, gave the clock report every SRAM lead and
+the crossing exactly as sign-off's parasitics did (22 of 22 leads equal to
+the ps). Three changes followed, judged on trial layout r23, which is
+r22's routed base with the routed repair run again:
+
+* The stage and the clock report's own extraction write the layout as DEF
+  and extract it with OpenROAD (``flow/extract_def.tcl``), about 45 s a
+  round.
+* Lane 0 bank 6 read 0.107 ns with a delay cell as its buffer and
+  0.357 ns with ``sg13g2_buf_2`` (a probe sizing the buffer on r23's
+  wires), so no size of the buffer alone lands inside. Where no net or size
+  of the buffer does better, the stage now sizes the buffer and its
+  repeaters together; a size was also refused for the input transition,
+  which a size does not change, and that check now leaves the input out.
+* The hold repair raised lane 1 bank 2's input hold slack, so its window's
+  lower bound fell from 0.274 to 0.227 ns, into the plan, which left its
+  0.296 ns lead outside. The rounds now run once more after the repair.
+
+.. list-table:: SRAMs outside their windows at r23
+   :header-rows: 1
+
+   * - point
+     - outside
+   * - before the stage (OpenROAD extraction)
+     - 13
+   * - after round 4 of the stage
+     - 0
+   * - after the repair, before the second rounds
+     - 1
+   * - after the second rounds
+     - 0
+   * - clock report, own extraction
+     - 0 (``CLOCK REPORT PASSED``)
+   * - clock report, sign-off's parasitics (``--only slack,clocks,frozen``)
+     - 0 (``CLOCK REPORT PASSED``), crossing -0.023 / +0.056 ns
+
+The row ``sram_clock_lead`` leaves ``signoff/pending``. On r23 the case of
+``tests/cases/sram_clock_late.tcl`` failed the report (-0.320 ns) and the
+stage run on it brought the SRAM back, the report then passing.
 
 4 Room for the ECO
 ==================
@@ -194,6 +235,17 @@ of setup.
    * - r22 ECO
      - ``make aec-eco-synth aec-eco-layout`` on r22
      - 27 cells added, 61 nets routed again, 0 router violations
+   * - r23
+     - r22's stages up to routing, then ``make aec-route-repair
+       FLOW_THREADS=6`` at 03fb092 (about 11 min)
+     - 0 router violations; sign-off ``--only slack,clocks,frozen``:
+       setup +0.301 ns, hold +0.027 ns (shift, fast), frozen against 1.0
+       passed; clock report passed with sign-off's parasitics; ECO room
+       38.2 %; candidate closing layout of release 1.1
+   * - r23 ECO
+     - ``make aec-eco-synth aec-eco-layout`` on r23
+     - 27 cells added, 61 nets routed again, 0 router violations
 
-``runs/r22_layout.png`` shows r22's placement and ``runs/r22_congestion.png``
-its global route.
+``runs/r22_layout.png`` shows the placement of r22, which r23 keeps but for
+the routed repair's cells, and ``runs/r22_congestion.png`` their global
+route.
