@@ -60,6 +60,13 @@ wires leave the crossing worse; at r21 it took ``sg13g2_buf_4`` to
 tried ``sg13g2_buf_2``, which read +0.027 / +0.078 ns once routed, and put
 the ``sg13g2_buf_4`` back.
 
+At r23 the trunk's last cell is ``sg13g2_buf_2`` after the routed stage
+(-0.023 / +0.056 ns on sign-off's parasitics). The hold at the crossing
+registers, read at fast with those parasitics (``make
+aec-limiting-paths``), is +0.164 ns from ``clk`` to ``axi_clk`` and
++0.152 ns from ``axi_clk`` to ``clk``, the same in both modes; at slow
++0.776 and +0.390 ns.
+
 .. list-table:: Mean ``axi_clk`` less mean ``clk`` at the crossing registers (ns)
    :header-rows: 1
 
@@ -78,6 +85,9 @@ the ``sg13g2_buf_4`` back.
    * - r22, sign-off's parasitics
      - -0.066
      - +0.045
+   * - r23, sign-off's parasitics and OpenROAD's extraction alike
+     - -0.023
+     - +0.056
 
 3 SRAM clock leads on the routed wires
 ======================================
