@@ -207,8 +207,9 @@ sign-off run (``runs/r06_r15_freeze.rst``).
 A reading of the constraints, floorplan, congestion map and run records
 after layout r15 found the items below. Each was taken at its cause on the
 frozen RTL. The closing layout was r17 with its ECO revision
-(``runs/r16_r17_closure.rst``) until CL-06 moved the macros apart; it is now
-r19 (``runs/r18_r19_release.rst``).
+(``runs/r16_r17_closure.rst``) until CL-06 moved the macros apart, then
+r19 for release 1.0 (``runs/r18_r19_release.rst``); r23 is the closing
+layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
 
 .. list-table:: Closure findings
    :header-rows: 1
@@ -234,15 +235,21 @@ r19 (``runs/r18_r19_release.rst``).
        spine, a cap at the north mouth of channel 2, both caps in global
        placement only); the overflow stays listed.
      - ``route_overflow`` in ``signoff/pending``; the router's count and
-       congestion map of each run. DR-07 stays open.
+       congestion map of each run (r23: 13 tracks over on 8 edges, with
+       the pins held from release 1.0 and the padding of CL-09). DR-07
+       stays open.
    * - CL-03
      - Ten of 22 SRAMs led their read registers by less or more than the
        planned 150 to 250 ps at r15, 13 at r17, and an SRAM moved up the
        tree had 0.69 ns of clock slew at r16.
-     - An SRAM that moves up the tree takes its own buffer; each SRAM
-       outside the plan is held to a window derived from its four slacks.
-     - clock report with sign-off's parasitics and with placement
-       estimates; ``doc/physical.rst``, section 9
+     - An SRAM that moves up the tree takes its own buffer. From r23 a
+       stage on the routed layout sets each SRAM's lead on OpenROAD's
+       extraction, which gives sign-off's parasitics, to the plan narrowed
+       by the SRAM's own slacks on that layout (CL-08).
+     - clock report with sign-off's parasitics in ``make signoff`` and on
+       its own extraction in CI, with the failing cases
+       ``aec-sram-late-bad`` and ``aec-sram-late-fix``; r23: all 22
+       inside; ``doc/physical.rst``, section 9
    * - CL-04
      - The SRAMs' abstract has no antenna values, and the kit's deck counts
        a diode that only a higher metal joins.
@@ -281,6 +288,37 @@ r19 (``runs/r18_r19_release.rst``).
        (``flow/corner_rc.tcl``). ``AEC_CORNER_RC=1`` has the clock stage do
        the same; the trial layout r20 with it reads -0.026 ns at slow and
        +0.083 ns at fast. The closing layout r19 keeps the miss, listed.
-     - the clock report in CI (r19: -0.140 ns on the estimate, open as
-       ``axi_clk_offset``) and with sign-off's parasitics in ``make
-       signoff``; ``runs/r18_r19_release.rst``, section 7
+     - the clock report in CI and with sign-off's parasitics in ``make
+       signoff``; r23: -0.023 ns at slow and +0.056 ns at fast with the
+       default ``AEC_CORNER_RC=1``, a finer last trunk step and the trunk's
+       last cell sized on routed wires; ``axi_clk_offset`` closed
+   * - CL-08
+     - The routed clock stage, reading the layout tool's own extraction,
+       left five SRAMs outside at r22 with sign-off's parasitics: that
+       extraction read their leads up to 48 ps short. The hold repair
+       after it also moved one SRAM's window past its lead.
+     - The stage and the clock report's own extraction use OpenROAD's
+       extraction of the layout's DEF; the buffer and repeaters are sized
+       together; the stage's rounds run again after the repair.
+     - the clock report at r23, own extraction and sign-off's parasitics:
+       passed; ``runs/r21_r22_r23_release_1_1.rst``, section 3
+   * - CL-09
+     - The ECO's room was a capped box fixed where global placement had
+       put ``aec_coef_wen`` at r12, released after global placement; the
+       unit moved away (r17) or the slew repair filled it (r18, r19:
+       62.4 %).
+     - The cells within 20 um of the unit's registers, wherever
+       placement puts them, are padded to 40 % before every legalization.
+     - ``make aec-eco-room`` (CI, failing case ``aec-eco-room-bad``): r23
+       38.2 %, two free sinks on each of three leaves; ``eco_room``
+       closed
+   * - CL-10
+     - The pin placer followed each layout's placement, so the block's
+       boundary moved between layouts and release 1.0's chip could not
+       take a later one unchanged.
+     - The flow fixes every signal pin from release 1.0's abstract
+       (``flow/abstract_1_0.def``) and stops if one moves.
+     - sign-off's frozen check of the base against that file (passed on
+       r19, r22 and r23, failed on a copy with one pin moved);
+       ``scripts/lef_compare.py`` on the LEF views of r19 and r23 and its
+       failing case ``lef-compare-bad``
