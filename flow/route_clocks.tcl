@@ -18,7 +18,6 @@ namespace eval ::route_clocks {
                           sg13g2_dlygate4sd1_1}
   variable trim_cells    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  variable crossing_plan 0.100
   variable clock_gates   {sg13g2_lgcp_1 sg13g2_slgcp_1}
 }
 
