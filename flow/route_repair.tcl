@@ -87,6 +87,28 @@ foreach name {u_core_reset_sync.stage1$_DFF_P_ u_axi_reset_sync.stage1$_DFF_P_} 
     -buffer_name reset_hold_delay -net_name reset_hold
 }
 
+# Every input port drives a buffer before any logic. The flow buffers the
+# ports at placement, but the repair after the clock tree can take such a
+# buffer out: at layout r23 18 AXI4-Lite inputs met logic directly, which
+# sign-off's port_buffers check failed. Each such port gets a buffer again
+# ahead of its logic loads; an antenna diode stays on the port's net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|antenna)} $master]} continue
+    lappend loads [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  if {![llength $loads]} continue
+  insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_1 -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+utl::info FLW 1117 "$port_buffers input ports buffered again"
+
 # SRAM inputs whose slew comes within 15 % of the macros' slow-corner limit
 # get a buffer of their own. At layout r07 the repair left a delay line's
 # address pin at 0.626 ns, behind a gate with a slow input, against the
