@@ -208,7 +208,7 @@ A reading of the constraints, floorplan, congestion map and run records
 after layout r15 found the items below. Each was taken at its cause on the
 frozen RTL. The closing layout was r17 with its ECO revision
 (``runs/r16_r17_closure.rst``) until CL-06 moved the macros apart, then
-r19 for release 1.0 (``runs/r18_r19_release.rst``); r23 is the closing
+r19 for release 1.0 (``runs/r18_r19_release.rst``); r24 is the closing
 layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
 
 .. list-table:: Closure findings
@@ -322,3 +322,12 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
        r19, r22 and r23, failed on a copy with one pin moved);
        ``scripts/lef_compare.py`` on the LEF views of r19 and r23 and its
        failing case ``lef-compare-bad``
+   * - CL-11
+     - At r23 the repair after the clock tree took out the port buffers
+       of 18 AXI4-Lite inputs, which then met logic directly; sign-off's
+       ``port_buffers`` item failed in both revisions.
+     - The repair on the routed layout buffers again every input port
+       that drives logic, leaving its antenna diode on the port's net
+       (r24: 24 ports).
+     - sign-off ``electrical`` on r24: passed (``--only
+       electrical,slack,clocks,frozen``)

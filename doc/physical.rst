@@ -277,7 +277,10 @@ slack,clocks,frozen`` on r23).
      - 0.168 ns
 
 The crossing stays inside the plan's 0.1 ns at both corners, and every
-SRAM lies inside its window (section 9).
+SRAM lies inside its window (section 9). Layout r24, which adds 24 input
+port buffers in the repair on the routed layout, gives the same clock
+figures to the ps (clock report with the parasitics of its ``--only
+electrical,slack,clocks,frozen`` run).
 
 An SRAM that moves up the tree takes its own ``sg13g2_buf_8`` with it, and
 a buffer far from its new tree net stands beside that net's driver. At

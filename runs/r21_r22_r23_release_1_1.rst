@@ -1,5 +1,5 @@
 ==================================================
-Layouts r21 to r23: release 1.1 closing layout
+Layouts r21 to r24: release 1.1 closing layout
 ==================================================
 
 Release 1.0 (layout r19, commit baf8431) signed off with four rows in
@@ -218,7 +218,65 @@ slack,clocks,frozen``). The repair now takes hold to 20 ps on the
 extracted wires; the same run then read +0.029 ns at fast and +0.345 ns
 of setup.
 
-6 Runs
+6 Whole sign-off of r23
+=======================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit
+55eb6ce (a fresh folder beside the project, ``build`` linked to an empty
+folder under /var/cache, an empty HOME), started at 09:32 on 2026-12-25.
+Its final DEF equals r23's byte for byte (``cmp``). Both sign-offs failed
+on one item:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 637 s
+         port_buffers 18 ports meet logic with no buffer or pad between:
+         s_axil_araddr[3], s_axil_araddr[4], s_axil_araddr[6],
+         s_axil_awaddr[6], s_axil_awvalid and 13 more
+   SIGNOFF FAIL aec (not signed off): 29 passed; failed: electrical
+   SIGNOFF FAIL aec_eco (not signed off): 29 passed; failed: electrical
+
+Every other check passed in both revisions, the frozen checks included
+(the base against release 1.0's abstract, 0 changes on all five items;
+the ECO revision against r23's base, 27 cells added, none moved). The
+flow buffers every port at placement (93 input buffers), but at r23 the
+repair after the clock tree took out 18 of them on the AXI4-Lite inputs
+(``s_axil_awvalid``'s buffer, a ``rebuffer`` cell after the slew repair at
+placement, is gone in ``4_cts.def``); at r19 they stayed. The repair on
+the routed layout now gives each input port that drives logic a buffer
+again ahead of its logic loads, leaving any antenna diode on the port's
+net. The result is layout r24, r23's base with the routed repair run
+again.
+
+.. list-table:: Figures of the whole sign-off of r23 (both revisions within 1 ps or 0.03 mW of each other)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO revision
+   * - setup slack, func slow / typ / fast
+     - +0.301 / +2.336 / +2.633 ns
+     - +0.301 / +2.336 / +2.633 ns
+   * - hold slack, func slow / typ / fast
+     - +0.159 / +0.112 / +0.074 ns
+     - +0.159 / +0.112 / +0.074 ns
+   * - hold slack, shift slow / typ / fast
+     - +0.130 / +0.062 / +0.027 ns
+     - +0.130 / +0.062 / +0.027 ns
+   * - power, workload at typ
+     - 93.26 mW
+     - 93.28 mW
+   * - worst data transition, slow
+     - 0.673 ns
+     - 0.673 ns
+   * - placed cells
+     - 129,519
+     - 129,546
+   * - static drop
+     - 0.23 %
+     - 0.23 %
+
+7 Runs
 ======
 
 .. list-table:: Layouts of this record
@@ -255,7 +313,35 @@ of setup.
    * - r23 ECO
      - ``make aec-eco-synth aec-eco-layout`` on r23
      - 27 cells added, 61 nets routed again, 0 router violations
+   * - r23, whole sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 55eb6ce,
+       09:32 on 2026-12-25; the lanes' last steps (strict antenna deck,
+       well rules) were stopped at 11:05 for r24
+     - final DEF equal to r23's; both sign-offs FAIL on ``port_buffers``
+       alone (section 6); the lanes' own checks passed as far as they ran
+       (clock report and ECO room with sign-off's parasitics, both
+       equivalence proofs and their failing cases, the late-SRAM cases,
+       route gate, views)
+   * - r24
+     - r23's stages up to routing, then ``make aec-route-repair
+       FLOW_THREADS=8`` at 4262eaa (about 12 min)
+     - 24 input ports buffered again; sign-off ``--only
+       electrical,slack,clocks,frozen``: all passed, setup +0.301 ns, hold
+       +0.062 ns (shift, fast); clock report passed with sign-off's
+       parasitics, every SRAM lead and the crossing as at r23 to the ps;
+       ECO room 38.2 %; 129,543 placed cells; closing layout of release
+       1.1
 
-``runs/r22_layout.png`` shows the placement of r22, which r23 keeps but for
-the routed repair's cells, and ``runs/r22_congestion.png`` their global
-route.
+``runs/r22_layout.png`` shows the placement of r22, which r23 and r24 keep
+but for the routed repair's cells, and ``runs/r22_congestion.png`` their
+global route.
+
+8 Not done
+==========
+
+The release runs on r24 did not fit in this session: ``make signoff
+SIGNOFF_FLAGS=--record`` and then ``--release`` from a clean clone (about
+two hours each), and the kit's extra DRC rules on both final GDS (about
+three hours). Sign-off of r24 ran only with ``--only
+electrical,slack,clocks,frozen``. ``doc/limiting_paths.rst`` and
+``doc/eco.rst`` give r23's figures where they were brought up to date.

@@ -291,7 +291,7 @@ ideal.
 
    * - r23
      - 65db5d1 (stages to routing, as r22), 03fb092 (repair)
-     - routed, repaired, streamed; candidate closing layout of release 1.1
+     - routed, repaired, streamed; whole sign-off failed on port buffers
      - +0.301 (sign-off ``--only slack,clocks,frozen``)
      - 0.00 (same run)
      - +0.027 fast, shift (same run)
@@ -300,8 +300,19 @@ ideal.
      - 129,519 placed, fill aside
      - not measured
 
+   * - r24
+     - 65db5d1 (stages to routing, as r22), 4262eaa (repair)
+     - routed, repaired, streamed; closing layout of release 1.1
+     - +0.301 (sign-off ``--only electrical,slack,clocks,frozen``)
+     - 0.00 (same run)
+     - +0.062 fast, shift (same run)
+     - as r22
+     - 0
+     - 129,543 placed, fill aside
+     - not measured
+
 Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
 and has no row.
 Runs r16, a1 to a3 and r17 are recorded in ``r16_r17_closure.rst``, and
 r18a, r18, r19 and the trial r20 in ``r18_r19_release.rst``, and r21 to
-r23 in ``r21_r22_r23_release_1_1.rst``.
+r24 in ``r21_r22_r23_release_1_1.rst``.
