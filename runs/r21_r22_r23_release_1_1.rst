@@ -276,7 +276,119 @@ again.
      - 0.23 %
      - 0.23 %
 
-7 Runs
+7 Release 1.0 against 1.1
+=========================
+
+The table compares release 1.0 (r19, the sign-off runs of its release,
+``runs/r18_r19_release.rst``) with 1.1's layouts: r23's whole sign-off for
+both revisions, r24's sign-off with ``--only
+electrical,slack,clocks,frozen`` for the base, and the clock report with
+each run's parasitics. r24 differs from r23 by 24 port buffers; its
+clock figures equal r23's to the ps.
+
+.. list-table:: Release 1.0 and 1.1, base and ECO revision
+   :header-rows: 1
+
+   * - figure
+     - 1.0 base (r19)
+     - 1.0 ECO
+     - 1.1 base (r24; r23 where marked)
+     - 1.1 ECO (r23)
+   * - setup, func slow / typ / fast (ns)
+     - +0.338 / +2.343 / +2.634
+     - +0.337 worst
+     - +0.301 / +2.336 / +2.633
+     - +0.301 / +2.336 / +2.633
+   * - hold, func slow / typ / fast (ns)
+     - +0.225 / +0.129 / +0.046
+     - +0.046 worst
+     - +0.159 / +0.112 / +0.074
+     - +0.159 / +0.112 / +0.074
+   * - hold, shift slow / typ / fast (ns)
+     - +0.225 / +0.129 / +0.046
+     - not kept
+     - +0.159 / +0.112 / +0.062
+     - +0.130 / +0.062 / +0.027
+   * - power, workload at typ
+     - 90.54 mW (clock 26.78)
+     - 90.57 mW
+     - 93.26 mW (clock 29.26), r23
+     - 93.28 mW
+   * - worst data transition, slow / typ / fast (ns)
+     - 0.713 / 0.224 / 0.170
+     - not kept
+     - 0.673 / 0.209 / 0.147
+     - 0.673 / 0.209 / 0.147
+   * - worst clock pin transition, slow (ns)
+     - 0.261
+     - not kept
+     - 0.439
+     - passed, figure in the lane log only
+   * - ``clk`` skew at the flops, slow / fast (ns)
+     - 0.370 / 0.129
+     - as base
+     - 0.427 / 0.167
+     - as base
+   * - ``clk`` insertion at the flops, slow (ns)
+     - 2.554 to 2.923
+     - as base
+     - 2.587 to 3.014
+     - as base
+   * - crossing, ``axi_clk`` less ``clk``, slow / fast (ns)
+     - -0.188 / +0.016
+     - as base
+     - -0.023 / +0.056
+     - as base
+   * - SRAM lead, slow (ns); outside the window
+     - -0.062 to 0.723; six
+     - as base
+     - 0.178 to 0.478; none
+     - passed (lane log)
+   * - ECO room, density; leaves
+     - 62.4 %; four of 5 sinks
+     - used: 26 cells added, 0 moved
+     - 38.2 %; three of 6 sinks
+     - used: 27 cells added, 0 moved
+   * - global route overflow
+     - 47 tracks on 39 edges (congestion report's count)
+     - as base
+     - 13 tracks on 8 edges
+     - as base
+   * - placed cells
+     - 129,391
+     - 129,417
+     - 129,543 (r23: 129,519)
+     - 129,546
+   * - static drop
+     - 0.19 %
+     - not kept here
+     - 0.23 %, r23
+     - 0.23 %
+
+The losses and their causes, as far as they were traced:
+
+* Setup falls by 37 ps on the same class of path (``u_dtd.state`` into
+  the suppressor's low band sums at slow). The placement changed with the
+  pins fixed from 1.0 (the flow's global placement without pins is then
+  skipped) and with the padding beside ``aec_coef_wen``; the path itself
+  was not traced further.
+* Hold at fast in functional mode rises (+0.046 to +0.074 ns) with the
+  routed repair's 20 ps hold margin; in shift mode the least is the
+  ``axi_rst_n`` input into its synchronizer (+0.062 ns at r24, +0.027 ns
+  at r23 before its port buffer came back).
+* Power rises by 2.7 mW, 2.5 mW of it in the clock network: the tree of
+  the new placement, SRAM clock repeaters sized up to ``sg13g2_buf_16``
+  and SRAM buffers moved by the routed stage. The share of each was not
+  measured.
+* ``clk``'s skew and latest insertion at slow grow by 57 and 91 ps with
+  the tree of the new placement; sign-off's port skew stays under its
+  limits (0.249 ns against 0.5).
+* The worst clock pin transition rises from 0.261 to 0.439 ns at slow, at
+  the input of the tree buffer ``clkbuf_9_3_0_clk`` (0.440 ns at r22
+  already); it stays under the 0.8 ns limit, and its cause was not
+  traced.
+
+8 Runs
 ======
 
 .. list-table:: Layouts of this record
@@ -336,7 +448,7 @@ again.
 but for the routed repair's cells, and ``runs/r22_congestion.png`` their
 global route.
 
-8 Not done
+9 Not done
 ==========
 
 The release runs on r24 did not fit in this session: ``make signoff
