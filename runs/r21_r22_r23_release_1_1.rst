@@ -443,6 +443,15 @@ The losses and their causes, as far as they were traced:
        parasitics, every SRAM lead and the crossing as at r23 to the ps;
        ECO room 38.2 %; 129,543 placed cells; closing layout of release
        1.1
+   * - r24 ECO
+     - ``make aec-eco-synth aec-eco-layout`` on r24; ``signoff run
+       signoff/aec_eco.toml --only electrical,slack,clocks,frozen,goals``
+     - 27 cells added, none moved, 69 nets routed again (sign-off's
+       count), 0 router violations; frozen (7 items), electrical, slack
+       (setup +0.301, hold +0.062 ns) and clocks passed; goals failed
+       because that ``--only`` left out the bench and placement checks
+       whose figures it judges, so the run ended ``SIGNOFF FAIL`` for want
+       of figures, not on a finding
 
 ``runs/r22_layout.png`` shows the placement of r22, which r23 and r24 keep
 but for the routed repair's cells, and ``runs/r22_congestion.png`` their
