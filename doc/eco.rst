@@ -245,46 +245,76 @@ moved cells.
 5.2 Results
 -----------
 
-The figures below come from the closing layout r19 and its ECO, as rebuilt
-by ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
-9a37e14 (final DEF of both revisions equal to r19's byte for byte); the
-record is ``runs/r18_r19_release.rst``.
+The figures below come from layout r23 of release 1.1 and its ECO, as
+rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 55eb6ce, started at 09:32 on 2026-12-25. The final DEFs of both
+revisions equal those of r23 and of the ECO revision built on it byte for
+byte, and the script's messages are the same in both builds. The record of
+the layout is ``runs/r21_r22_r23_release_1_1.rst``, which also gives layout
+r24, r23 with every input port buffered again, on which release 1.1 closes.
 
-.. list-table:: ECO on layout r19
+.. list-table:: ECO on layout r23
    :header-rows: 1
 
    * - figure
      - value
    * - cells added
-     - 26: 8 registers, 8 multiplexers, 8 OR gates, 1 buffer on ``load``
-       and 1 buffer that splits the scan enable of ``adapt[6]``
+     - 27: 8 registers, 8 multiplexers, 8 OR gates, 1 buffer on ``load``
+       and 2 buffers that split the scan enables of ``adapt[0]`` and
+       ``adapt[6]``
    * - cells moved
-     - 0 (every other cell locked)
+     - 0 (every other cell locked); sign-off's frozen check counts 27
+       added and 0 moved
    * - nets routed again
-     - 55
+     - 61 (sign-off's frozen check counts 69 nets whose wires changed)
    * - router violations after the ECO
      - 0
    * - flow worst setup slack, slow corner
-     - +0.42 ns, as in the base
+     - +0.45 ns, as in the base
    * - clock leaves of the new registers
-     - four leaves (``clknet_leaf_`` 389, 391, 393 and 395), none over 8
+     - seven leaves (``clknet_leaf_`` 669, 682 to 686 and 690), none over 7
        sinks
    * - registers, scan
-     - 15,849 on 16 chains; chain 3 holds 1,040; scan shift through all 16
-       passed (``make aec-eco-checks``)
+     - 15,849 on 16 chains; chains 2 and 3 hold 1,035 and 1,038; scan
+       shift through all 16 passed (``make aec-eco-checks``)
    * - equivalence with the patched RTL
      - the equivalence check exit 0, EQUIVALENT; a copy with one gate
        changed gives NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
        ``aec-eco-equiv-bad``)
    * - worst path into ``adapt[k]``, slow corner
-     - +4.448 ns, from +4.645 ns in the base (``doc/limiting_paths.rst``)
+     - +5.459 ns, from +5.678 ns in the base (``doc/limiting_paths.rst``)
    * - strict antenna check of the GDS
-     - no marker (``make antenna-check-eco``)
+     - no marker at r19 (``make antenna-check-eco``); not run to the end
+       on r23, see below
 
-Three new registers share ``clknet_leaf_395_clk``, which then arrives
-0.095 ns later at slow, and the scan stitch into ``u_dtd.lane_nrm[15]``
-on that leaf keeps +0.199 ns of hold at slow (+0.338 ns in the base).
-At r17 the same script added 25 cells and routed 62 nets again.
+Before the ECO the unit's region holds 38.2 % and each of its three leaves
+keeps two free sinks (``make aec-eco-room``). Each leaf of the new registers
+gains one sink and ``clknet_leaf_682_clk`` two, and no register's clock
+arrives more than 0.018 ns later at slow than in the base in sign-off's
+timing. The scan stitches between ``held[k]`` and ``adapt[k]`` keep
++0.169 ns of hold or more at fast. ``held[2]`` and ``held[4]`` take their
+reset from a buffer that also drives two registers of
+``u_history.new_sample``, whose recovery falls by up to 0.257 ns at slow to
++3.776 ns. Sign-off gives the revision the verdict FAIL on the electrical
+item ``port_buffers`` alone, which the base fails in the same way
+(``doc/limiting_paths.rst`` section 6), and every timing check passes with
++0.3014 ns of setup and +0.0273 ns of hold.
+
+The strict antenna check of the ECO's GDS and the wells check after it were
+stopped in this run before they wrote a result
+(``runs/r21_r22_r23_release_1_1.rst``, section 7), so the antenna row above
+is r19's. The base revision's checks were stopped in the same way.
+
+At r19 the same script added 26 cells, the extra one a buffer that split the
+scan enable of ``adapt[6]``, and routed 55 nets again, with the flow's worst
+setup slack at +0.42 ns as in the base. The new registers hung on four
+leaves (``clknet_leaf_`` 389, 391, 393 and 395), none over 8 sinks, and all
+joined chain 3, which then held 1,040. Three of them shared
+``clknet_leaf_395_clk``, which then arrived 0.095 ns later at slow, and the
+scan stitch into ``u_dtd.lane_nrm[15]`` on that leaf kept +0.199 ns of hold
+at slow (+0.338 ns in the base). The revision's worst path into ``adapt[k]``
+kept +4.448 ns, from +4.645 ns in the base. At r17 the same script added
+25 cells and routed 62 nets again.
 
 Slew repair at r17 put two inverters between band 0's hang counter and the
 gate ahead of ``adapt[0]``, so the script's search for the freeze input

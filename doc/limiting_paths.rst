@@ -1,59 +1,69 @@
 =====================================
-Sanderling-AEC limiting paths, r19
+Sanderling-AEC limiting paths, r23
 =====================================
 
 1 Design
 ========
 
-Sanderling-AEC is laid out on IHP SG13G2 as one flat block of 129,391
-placed cells and 22 SRAMs. The core clock ``clk`` has an 8 ns period, and
+Sanderling-AEC is laid out on IHP SG13G2 as one flat block of 129,519 placed
+cells and 22 SRAMs. The core clock ``clk`` has an 8 ns period, and
 ``axi_clk`` (16 ns) is divided from it outside the block with aligned rising
-edges. Scan shift runs both clocks at 40 ns. The closing layout r19 is
-delivered in two revisions, the base and the ECO revision. The ECO revision
-adds ``u_coef_wen.held[7:0]`` with a multiplexer and an OR gate per band
-ahead of ``u_coef_wen.adapt[k]``, 26 cells in all, and has 129,417 placed
-cells.
+edges. Scan shift runs both clocks at 40 ns. Layout r23 of release 1.1 is
+built in two revisions, the base and the ECO revision. Release 1.1 closes on
+layout r24, which is r23 with every input port buffered again
+(``runs/r21_r22_r23_release_1_1.rst``, section 6), and this note gives r23's
+paths. The ECO revision adds ``u_coef_wen.held[7:0]`` with a multiplexer and
+an OR gate per band ahead of ``u_coef_wen.adapt[k]``, 27 cells in all, and
+has 129,546 placed cells.
 
 This note lists the paths that limit each class of timing in both revisions.
-Every path meets timing. The worst setup slack of the block is +0.3376 ns
-in the base and +0.3375 ns in the ECO revision (S), on ``u_dtd.state[4]`` to
-``u_suppressor.low_im[32]`` in func mode at the slow corner, outside the
-classes below. The worst hold slack is +0.0456 ns (S) in both revisions, on
-the ``clk`` to ``axi_clk`` crossing at the fast corner, in both modes.
+Every path meets timing. The worst setup slack of the block is +0.3014 ns in
+both revisions (S), on ``u_dtd.state[3]`` to ``u_suppressor.low_re[31]`` in
+func mode at the slow corner, outside the classes below. The worst hold
+slack is +0.0273 ns (S) in both revisions, on the reset input ``axi_rst_n``
+in shift mode at the fast corner. In func mode the worst hold is +0.0736 ns
+(S), on a data input of lane 1's bank 2.
 
 2 Sources of the figures
 ========================
 
 The endpoint slacks come from the sign-off reports of ``make signoff
-SIGNOFF_FLAGS=--record`` run in a clean clone of commit 9a37e14, started at
-21:04 on 2026-12-24. That run's final DEFs of both revisions equal r19's
-byte for byte (``runs/r18_r19_release.rst``, section 6). Its ``sta.tsv``,
-``setup.rpt`` and ``hold.rpt`` of each mode and corner were read, and its
-summary gives both revisions the verdict PASS.
+SIGNOFF_FLAGS=--record`` run in a clean clone of commit 55eb6ce, started at
+09:32 on 2026-12-25. That run's final DEFs of both revisions equal those of
+r23 and of the ECO revision built on it byte for byte. Its ``sta.tsv``,
+``setup.rpt`` and ``hold.rpt`` of each mode and corner were read. Its
+summary gives both revisions the verdict FAIL, on one electrical item
+outside timing (section 6), and every timing check of both passed.
 
 The sign-off reports print five paths per group and one start point per
 endpoint, so the worst path of each class and the split of its delay come
-from timing sessions of ``scripts/limiting_paths.tcl`` on r19's final
-databases, with that run's SPEF of the corner. Each session reads the cell
-and SRAM Liberty of one corner, the mode's SDC from ``constraints/`` and
-the SPEF, and times with propagated clocks and on-chip variation. Sessions
-ran for both revisions, both modes and all three corners, twelve in all. ``make aec-limiting-paths`` and ``make
-aec-eco-limiting-paths``, each with ``AEC_SPEF_DIR`` naming that run's
-parasitics folder of the revision, run the six sessions of a revision.
+from timing sessions of ``scripts/limiting_paths.tcl`` on r23's final
+databases. Each session reads the cell and SRAM Liberty of one corner, the
+mode's SDC from ``constraints/`` and the SPEF of the corner, and times with
+propagated clocks and on-chip variation. The ECO revision's sessions read
+that run's SPEFs. The base's sessions read the SPEFs of the earlier sign-off
+run ``--only slack,clocks,frozen`` on r23, which equal that run's base SPEFs
+line for line except for the date in the header. Sessions ran for both
+revisions, both modes and all three corners, twelve in all. ``make
+aec-limiting-paths`` and ``make aec-eco-limiting-paths``, each with
+``AEC_SPEF_DIR`` naming a parasitics folder of the revision, run the six
+sessions of a revision.
 
-The session slacks agree with the sign-off endpoint slacks to within 7 ps
-on every path that starts at a register or an input, and most agree to
-within 1 ps. Output ports do not agree. On outputs the sessions read 13 to
-193 ps less than sign-off, in setup and in hold alike. The output budgets
-count from a reference register near the mean clock arrival, and on all 120
-output paths of the sessions the gap equals the spread between late and
-early clock arrival at that register, less the path's reconvergence credit,
-to within 1 ps. The sessions take the early arrival at that register for
-setup and the late one for hold, and sign-off the reverse. The output slacks in this
-note are therefore sign-off's, with the sessions' split of the same path.
-Where a class's worst path starts elsewhere than sign-off's worst path to
-the same endpoint, the session slack was only checked to lie above
-sign-off's, and it does in every such case.
+The session slacks agree with the sign-off endpoint slacks to within 6 ps on
+every path that starts at a register or an input, and most agree to within
+1 ps. The exceptions are the paths from ``axi_rst_n`` into
+``u_sequencer.pass_state[1]`` in shift mode, which differ by up to 11 ps
+with more than 18 ns of slack. Output ports do not agree. On outputs the
+sessions read 12 to 234 ps less than sign-off, in setup and in hold alike.
+The output budgets count from a reference register near the mean clock
+arrival, and on all 120 output paths of the sessions the gap equals the
+spread between late and early clock arrival at that register, less the
+path's reconvergence credit, to within 1 ps. The sessions take the early
+arrival at that register for setup and the late one for hold, and sign-off
+the reverse. The output slacks in this note are therefore sign-off's, with
+the sessions' split of the same path. Where a class's worst path starts
+elsewhere than sign-off's worst path to the same endpoint, the session slack
+was only checked to lie above sign-off's, and it does in every such case.
 
 In the tables, cell is the sum of the cell delays of the data path (clock to
 output included), wire is the sum of its interconnect delays, and launch and
@@ -70,7 +80,7 @@ sessions. Where one figure is given for both revisions, the two differ by
 The table below gives the worst path of each class, base first where the
 revisions differ.
 
-.. list-table:: Worst slack per class, layout r19
+.. list-table:: Worst slack per class, layout r23
    :header-rows: 1
 
    * - Class
@@ -78,45 +88,44 @@ revisions differ.
      - Hold, func fast
      - Hold, shift fast
    * - 1 SRAM output to read register
-     - +0.410
-     - +1.587
-     - +1.587
+     - +0.529
+     - +1.515
+     - +1.515
    * - 2 register to SRAM inputs
-     - +0.887, +0.883
-     - +0.0787
-     - +0.0787
+     - +0.635
+     - +0.0737
+     - +0.0737
    * - 2 coefficient bank ``A_WEN``
-     - +2.783
-     - +0.307
-     - +0.307
+     - +2.988
+     - +0.343
+     - +0.343
    * - 2 data input of ``u_coef_wen.adapt[k]``
-     - +4.645, +4.448
-     - +0.245, +0.247
-     - +0.245, +0.247
+     - +5.678, +5.459
+     - +0.257, +0.258
+     - +0.257, +0.258
    * - 3 lane datapath
-     - +0.373
-     - +0.0812
-     - +0.0812
+     - +0.489
+     - +0.103
+     - +0.103
    * - 4 lane returns to ``u_dtd``
-     - +4.288
-     - +0.116, +0.114
-     - +0.116, +0.114
+     - +4.385
+     - +0.109
+     - +0.109
    * - 5 ports (worst group)
-     - +1.811 (``axi_rst_n``)
-     - +0.0855 (``in_data[11]``)
-     - +0.0732 (``axi_rst_n``)
+     - +1.775 (``rst_n``)
+     - +0.118 (``s_axil_wdata[31]``)
+     - +0.0273 (S) (``axi_rst_n``)
    * - 6 ``clk`` and ``axi_clk``
-     - +3.291 (``clk`` to ``axi_clk``)
-     - +0.0456 (S) (``clk`` to ``axi_clk``)
-     - +0.0456 (S) (``clk`` to ``axi_clk``)
+     - +3.354 (``axi_clk`` to ``clk``)
+     - +0.1534 (S) (``axi_clk`` to ``clk``)
+     - +0.1534 (S) (``axi_clk`` to ``clk``)
 
 The ECO revision differs from the base by 5 ps or less in every class,
-except on the paths into ``u_coef_wen.adapt[k]`` (section 4.2) and on one
-scan stitch into ``u_dtd`` that shares a clock leaf with the new registers
-(section 4.4). Setup in shift mode keeps +16.80 ns or more (S), and the
-scan ports keep +21.29 ns (S) against their 16 ns budget, so shift limits
-only hold. The typical corner limits nothing,
-with a worst setup of +2.343 ns and a worst hold of +0.128 ns (S).
+except on the paths into ``u_coef_wen`` (section 4.2) and on the ``clk`` to
+``axi_clk`` setup (section 4.6). Setup in shift mode keeps +16.88 ns or more
+(S), and the scan ports keep +21.38 ns (S) against their 16 ns budget, so
+shift limits only hold. The typical corner limits nothing, with a worst
+setup of +2.336 ns and a worst hold of +0.0617 ns (S).
 
 4 Limiting paths
 ================
@@ -135,24 +144,24 @@ The read paths below are limited by the SRAMs' clock-to-output time.
      - Cell, wire
      - Launch, capture
    * - func slow, setup
-     - ``g_lane[0].u_lane.g_bank[0]`` ``A_DOUT[30]``,
-       ``g_lane[0].u_lane.read_q[0][30]``
-     - +0.410
-     - 6.783, 0.0004
-     - 2.859, 2.509
+     - ``u_history.g_bank[1]`` ``A_DOUT[14]``, ``u_history.read_q[1][14]``
+     - +0.529
+     - 6.788, 0.0003
+     - 2.684, 2.521
    * - func fast, hold
-     - ``u_analysis.u_sram`` ``A_DOUT[13]``, ``u_analysis.read_word[13]``
-     - +1.587
-     - 1.763, 0.0001
-     - 0.887, 1.170
+     - ``u_synthesis.u_sram`` ``A_DOUT[7]``, ``u_synthesis.read_word[7]``
+     - +1.515
+     - 1.763, 0.0003
+     - 0.872, 1.189
 
-The 512x64 macro's ``A_DOUT`` arrives 6.78 ns after ``A_CLK`` at the slow
+The 512x64 macro's ``A_DOUT`` arrives 6.79 ns after ``A_CLK`` at the slow
 corner, and the read register sits next to the macro, so the path is one
-cell long. Lane 0's bank 0 is clocked after its read registers at r19, and
-on this path the read register's early clock arrival is 0.35 ns ahead of
-the SRAM's late one. That SRAM is one of the six outside their lead windows
-at r19 (record of layouts r18 and r19, ``runs/r18_r19_release.rst``,
-section 4), and its lead sets this class. At r17 the class kept +0.592 ns on lane 1's bank 4.
+cell long. On this path the read register's early clock arrival is 0.16 ns
+ahead of the SRAM's late one. Every SRAM lies inside its lead window at r23
+(``doc/physical.rst`` section 9), and history bank 1, with a lead of
+0.184 ns at slow, sets this class. At r19 the class kept +0.410 ns on lane
+0's bank 0, one of the six SRAMs then outside their windows, and at r17
++0.592 ns on lane 1's bank 4.
 
 4.2 Register to SRAM inputs and the coefficient write enables
 -------------------------------------------------------------
@@ -169,94 +178,114 @@ after them.
      - Slack
      - Cell, wire
      - Launch, capture
-   * - base, func slow, setup
-     - ``u_history.band[0]``, ``u_history.g_bank[3]`` ``A_DIN[63]``
-     - +0.887
-     - 6.586 (24 cells), 0.312
-     - 2.833, 2.042
-   * - ECO, func slow, setup
-     - same path
-     - +0.883
-     - 6.588, 0.312
-     - 2.835, 2.042
-   * - both, func fast, hold
-     - ``u_sequencer.mem_wdata[32]``, ``u_history.g_bank[2]`` ``A_DIN[32]``
-     - +0.0787
-     - 0.415 (4 cells), 0.064
-     - 1.005, 1.043
    * - both, func slow, setup
-     - ``u_sequencer.clear``, ``g_lane[1].u_lane.g_bank[0]`` ``A_WEN``
-     - +2.783
-     - 3.555 (12 cells), 0.097
-     - 2.824, 1.859
+     - ``u_sequencer.mem_go``, ``g_lane[1].u_lane.g_bank[5]`` ``A_DIN[9]``
+     - +0.635
+     - 7.185 (30 cells), 0.128
+     - 3.098, 2.362
    * - both, func fast, hold
-     - ``g_lane[1].u_lane.writeback_bank[0]``,
-       ``g_lane[1].u_lane.g_bank[5]`` ``A_WEN``
-     - +0.307
-     - 0.456 (7 cells), 0.043
-     - 1.001, 1.033
+     - ``g_lane[1].u_lane.writeback_data[31]``,
+       ``g_lane[1].u_lane.g_bank[2]`` ``A_DIN[31]``
+     - +0.0737
+     - 0.457 (5 cells), 0.010
+     - 1.066, 1.057
+   * - both, func slow, setup
+     - ``u_sequencer.mem_bank[2]``, ``g_lane[1].u_lane.g_bank[7]`` ``A_WEN``
+     - +2.988
+     - 3.661 (14 cells), 0.123
+     - 3.103, 2.378
+   * - both, func fast, hold
+     - ``g_lane[1].u_lane.writeback_bank[2]``,
+       ``g_lane[1].u_lane.g_bank[0]`` ``A_WEN``
+     - +0.343
+     - 0.492 (7 cells), 0.051
+     - 1.091, 1.090
    * - base, func slow, setup
-     - ``u_dtd.hang[6][0]``, ``u_coef_wen.adapt[6]``
-     - +4.645
-     - 2.420 (6 cells), 0.042
-     - 2.961, 2.558
+     - ``u_dtd.hang[1][5]``, ``u_coef_wen.adapt[1]``
+     - +5.678
+     - 1.657 (5 cells), 0.009
+     - 3.010, 2.734
    * - ECO, func slow, setup
      - same path
-     - +4.448
-     - 2.647 (7 cells), 0.049
-     - 2.961, 2.580
+     - +5.459
+     - 1.891 (6 cells), 0.010
+     - 3.010, 2.741
    * - base, func slow, recovery
-     - ``u_core_reset_sync.stage2``, ``u_coef_wen.adapt[4]`` (reset)
-     - +4.463
-     - 2.693 (11 cells), 0.065
-     - 2.871, 2.560
+     - ``u_core_reset_sync.stage2``, ``u_coef_wen.adapt[5]`` (reset)
+     - +4.306
+     - 2.841 (10 cells), 0.046
+     - 3.102, 2.730
    * - ECO, func slow, recovery
-     - ``u_core_reset_sync.stage2``, ``u_coef_wen.adapt[7]`` (reset)
-     - +4.392
-     - 2.786 (11 cells), 0.069
-     - 2.871, 2.580
+     - same path
+     - +4.183
+     - 2.960 (10 cells), 0.050
+     - 3.101, 2.739
+   * - ECO, func slow, recovery
+     - ``u_core_reset_sync.stage2``, ``u_coef_wen.held[2]`` (reset)
+     - +3.790
+     - 3.314 (11 cells), 0.051
+     - 3.101, 2.751
    * - ECO, func slow, setup
-     - ``u_coef_wen.held[6]``, ``u_coef_wen.adapt[6]``
-     - +6.499
-     - 0.835 (3 cells), 0.002
-     - 2.920, 2.580
+     - ``u_coef_wen.held[5]``, ``u_coef_wen.adapt[5]``
+     - +6.574
+     - 0.760 (3 cells), 0.002
+     - 3.040, 2.739
    * - base, func fast, hold
-     - ``u_coef_wen.load``, ``u_coef_wen.adapt[0]`` (scan input)
-     - +0.169
-     - 0.142, 0.001
-     - 1.009, 1.118
+     - ``u_history.new_sample[1][13]``, ``u_coef_wen.adapt[2]`` (scan
+       input)
+     - +0.165
+     - 0.144, 0.001
+     - 1.108, 1.225
    * - ECO, func fast, hold
      - ``u_coef_wen.held[2]``, ``u_coef_wen.adapt[2]`` (scan input)
-     - +0.184
-     - 0.153, 0.001
-     - 1.019, 1.132
+     - +0.169
+     - 0.146, 0.001
+     - 1.114, 1.229
    * - ECO, func fast, hold
-     - ``u_history.walk_done``, ``u_coef_wen.held[6]`` (scan input)
-     - +0.159
-     - 0.155, 0.001
-     - 1.019, 1.152
+     - ``u_coef_wen.adapt[7]``, ``u_coef_wen.held[5]`` (scan input)
+     - +0.177
+     - 0.157, 0.001
+     - 1.112, 1.232
 
-The path from ``u_history.band[0]`` passes 23 cells after the register, 18
-of them buffers and inverters, most of them from repair (up to 6 loads a
-stage), and the SRAM clock pin is reached 0.79 ns before the launching
-register's clock. At r17 this class was set by ``u_sequencer.mem_go`` into
-lane 1's bank 0 (+0.734 ns). Hold into the SRAM data pins (+0.0787 ns) is
-the tightest of this class.
+The path from ``u_sequencer.mem_go`` passes 29 cells after the register, 25
+of them buffers, inverters and a delay cell that repair added, and the SRAM
+clock pin is reached 0.74 ns before the launching register's clock. At r19
+this class was set by ``u_history.band[0]`` into history bank 3 (+0.887 ns),
+and at r17 by ``u_sequencer.mem_go`` into lane 1's bank 0 (+0.734 ns). Hold
+into the SRAM data pins (+0.0737 ns) is the tightest of func mode, and the
+eight tightest holds of the block in that mode are all data inputs of lane
+1's bank 2, from +0.0736 to +0.0872 ns (S).
 
-The coefficient write enables have no combinational path from
-``u_coef_wen`` (``adapt[k]`` reaches ``A_WEN`` through the lanes' write-back
-pipeline), so their slack is unchanged by the ECO. The worst data path into
-``adapt[k]`` comes from band 6's hang counter and passes the new OR gate on
-the ECO revision, which costs it 0.197 ns and leaves +4.448 ns. The reset
-into ``adapt[k]`` keeps +4.392 ns on the ECO revision, 0.071 ns less than
-in the base, and that is the worst path into ``adapt[k]`` of any kind. The
-ECO revision's worst path into ``adapt[k]`` kept +3.882 ns at r17. The new
-registers keep at least +0.159 ns of hold on the scan stitch.
+The coefficient write enables have no combinational path from ``u_coef_wen``
+(``adapt[k]`` reaches ``A_WEN`` through the lanes' write-back pipeline), so
+their slack is unchanged by the ECO. The worst data path into ``adapt[k]``
+comes from band 1's hang counter and passes the new OR gate on the ECO
+revision, which costs it 0.219 ns and leaves +5.459 ns. The reset into
+``adapt[k]`` keeps +4.183 ns on the ECO revision, 0.123 ns less than in the
+base, because the new registers' resets load the last two buffers of that
+reset net. The reset of ``held[2]`` keeps +3.790 ns, the tightest path into
+the unit of any kind. At r19 the ECO revision's worst path into ``adapt[k]``
+kept +4.392 ns (reset) and its worst data path +4.448 ns. The new registers
+keep at least +0.169 ns of hold on the scan stitch.
+
+On the ECO revision the new registers hang on seven leaves near their bands'
+``adapt`` registers. Each leaf gains one sink and ``clknet_leaf_682_clk``
+two, so none has more than seven. No register's clock arrives more than
+0.018 ns later at slow or 0.007 ns later at fast than in the base (S), the
+most on ``clknet_leaf_685_clk``, whose four ``u_dtd.div_rem`` registers
+gained ``held[7]`` as a fifth sink. The largest change on a path of the base
+is in the reset. ``held[2]`` and ``held[4]`` take their reset from the
+buffer that also drives ``u_history.new_sample[4][17]`` and ``[5][13]``,
+whose recovery falls by up to 0.257 ns at slow, to +3.776 ns (S) at worst.
+At r19 three new registers shared ``clknet_leaf_395_clk``, which then
+arrived 0.095 ns later at slow, and the scan stitch into
+``u_dtd.lane_nrm[15]`` on that leaf fell from +0.338 to +0.199 ns of hold at
+slow (S).
 
 4.3 Lane datapath
 -----------------
 
-The lane datapath is limited by logic depth in the complex multiplier.
+The lane datapath is limited by logic depth in the multipliers.
 
 .. list-table:: Lane datapath
    :header-rows: 1
@@ -267,23 +296,24 @@ The lane datapath is limited by logic depth in the complex multiplier.
      - Cell, wire
      - Launch, capture
    * - func slow, setup
-     - ``g_lane[1].u_lane.eps_im[5]``, ``g_lane[1].u_lane.p_ir_s2[30]``
-     - +0.373
-     - 6.805 (36 cells), 0.049
-     - 2.856, 2.497
+     - ``g_lane[0].u_lane.g_s4[10]``, ``g_lane[0].u_lane.q_im_high_s5[25]``
+     - +0.489
+     - 6.788 (35 cells), 0.038
+     - 2.922, 2.629
    * - func fast, hold
-     - ``g_lane[1].u_lane.xf_s4[20]``, ``g_lane[0].u_lane.xf_s1[11]``
-       (scan input)
-     - +0.0812
-     - 0.136, 0.0005
-     - 1.009, 1.136
+     - ``g_lane[0].u_lane.coef_s4[31]``, ``g_lane[0].u_lane.coef_s5[31]``
+     - +0.103
+     - 0.138, 0.0004
+     - 1.089, 1.240
 
-The stage 2 product bit ``p_ir_s2[30]`` is reached through 36 cells, and the
-launching register is 0.36 ns later on the gated lane tree than the
-capturing one. The wires are short (0.049 ns), so no detour is involved.
-At r17 the class kept +0.536 ns on lane 0's ``p_ii_s2[30]``. The hold path
-is a scan stitch from lane 1 to lane 0, and the ECO revision reads
-+0.0810 ns on it.
+The stage 5 product ``q_im_high_s5[25]``, ``q_im_s4`` times the high byte of
+the gain ``g_s4``, is reached through 35 cells, and the launching register
+is 0.29 ns later on the gated lane tree than the capturing one. The wires
+are short (0.038 ns), so no detour is involved. At r19 the class kept
++0.373 ns on lane 1's ``p_ir_s2[30]``, and at r17 +0.536 ns on lane 0's
+``p_ii_s2[30]``. The hold path is a one-cell pipeline step whose capturing
+register is clocked 0.15 ns after the launching one, and the ECO revision
+reads the same slack on it.
 
 4.4 Error and norm returns to the double-talk unit
 --------------------------------------------------
@@ -300,34 +330,19 @@ The lane returns cross the spine into ``u_dtd`` with ample setup slack.
      - Launch, capture
    * - both, func slow, setup
      - ``g_lane[0].u_lane.lane_res_valid``, ``u_dtd.state[3]``
-     - +4.288
-     - 2.850 (11 cells), 0.060
-     - 2.871, 2.643
-   * - base, func fast, hold
-     - ``g_lane[0].u_lane.read_q[5][6]``, ``u_dtd.store[1][693]``
+     - +4.385
+     - 2.713 (10 cells), 0.137
+     - 2.934, 2.755
+   * - both, func fast, hold
+     - ``g_lane[0].u_lane.eps_im[8]``, ``u_dtd.eps_im[2][7][8]``
        (scan input)
-     - +0.116
-     - 0.161, 0.0005
-     - 1.018, 1.139
-   * - ECO, func fast, hold
-     - ``g_lane[1].u_lane.odd_pipe[1]``, ``u_dtd.lane_nrm[15]``
-       (scan input)
-     - +0.114
-     - 0.138, 0.0004
-     - 1.063, 1.150
+     - +0.109
+     - 0.156, 0.001
+     - 1.079, 1.227
 
-The spine adds only 0.060 ns of wire. The limit of ``u_dtd`` lies after the
-returns, on ``u_dtd.state[4]`` to ``u_suppressor.low_im[32]`` (+0.338 ns,
-S, 44 cells), which is the block's worst setup path.
-
-On the ECO revision, ``u_coef_wen.held[5]`` to ``held[7]`` hang on the
-leaf ``clknet_leaf_395_clk``, which clocks ``u_dtd.lane_nrm[15]``,
-``u_sequencer.walk_band[0]`` and ``u_sequencer.walk_pass`` and has three
-sinks in the base. With six, the leaf arrives 0.095 ns later at slow and
-0.036 ns later at fast than in the base (S). The scan stitch into
-``u_dtd.lane_nrm[15]`` falls from +0.160 to +0.114 ns at fast and from
-+0.338 to +0.199 ns at slow (S), where it becomes the revision's worst hold
-path. No other register's clock moves by more than 0.037 ns.
+The spine adds 0.137 ns of wire. The limit of ``u_dtd`` lies after the
+returns, on ``u_dtd.state[3]`` to ``u_suppressor.low_re[31]`` (+0.301 ns, S,
+49 cells), which is the block's worst setup path.
 
 4.5 Ports
 ---------
@@ -347,51 +362,57 @@ the base's by 1 ps or less.
      - Cell, wire
      - Hold, fast
    * - ``in_*`` inputs, 2.8
-     - +3.505 (``in_data[12]``)
-     - 0.830, 0.014
-     - +0.0855 (``in_data[11]``)
+     - +3.501 (``in_data[12]``)
+     - 0.992, 0.011
+     - +0.174 (``in_data[1]``)
    * - ``in_ready`` output, 2.8
-     - +4.130 (S)
-     - 0.853, 0.010
-     - +0.242 (S)
+     - +4.018 (S)
+     - 0.754, 0.010
+     - +0.257 (S)
    * - ``out_ready`` input, 3.6
-     - +2.148 (``u_output.out_data[23]``)
-     - 1.289 (6 cells), 0.008
-     - +0.135 (``u_output.skid_valid``)
+     - +1.874 (``u_output.out_data[23]``)
+     - 1.535 (7 cells), 0.007
+     - +0.199 (``u_output.skid_valid``)
    * - ``out_*`` outputs, 3.6
-     - +3.238 (S) (``out_data[12]``)
-     - 0.990, 0.003
-     - +0.216 (S) (``out_data[11]``)
+     - +3.464 (S) (``out_data[11]``)
+     - 0.807, 0.004
+     - +0.133 (S) (``out_data[3]``)
    * - ``s_axil_*`` inputs, 8.8
-     - +4.814 (``s_axil_arvalid``)
-     - 1.522, 0.026
-     - +0.0870 (``s_axil_wdata[24]``)
+     - +4.323 (``s_axil_bready``)
+     - 1.913 (8 cells), 0.087
+     - +0.118 (``s_axil_wdata[31]``)
    * - ``s_axil_*`` outputs, 8.8
-     - +5.470 (S) (``s_axil_rdata[21]``)
-     - 1.411, 0.076
-     - +0.214 (S) (``s_axil_rvalid``)
+     - +5.042 (S) (``s_axil_rdata[7]``)
+     - 1.833, 0.082
+     - +0.322 (S) (``s_axil_rvalid``)
    * - ``scan_in`` on ``clk``, 3.2 (shift 16)
-     - +2.344 (``scan_in[10]``), shift +21.54
-     - 1.419, 0.116
-     - +0.118 (``scan_in[14]``)
+     - +2.344 (``scan_in[6]``), shift +21.54
+     - 1.444, 0.103
+     - +0.159 (``scan_in[2]``)
    * - ``scan_out`` on ``clk``, 3.2 (shift 16)
-     - +2.087 (S) (``scan_out[8]``), shift +21.29 (S)
-     - 2.290, 0.236
-     - +0.252 (S) (``scan_out[13]``)
+     - +2.183 (S) (``scan_out[8]``), shift +21.38 (S)
+     - 2.265, 0.198
+     - +0.274 (S) (``scan_out[14]``)
    * - ``rst_n`` and ``axi_rst_n``, 3.2 (shift 16)
-     - +1.811 (``axi_rst_n``), shift +16.80 (S)
-     - 1.359 (10 cells), 0.022
-     - shift +0.0732 (``axi_rst_n``)
+     - +1.775 (``rst_n``), shift +16.88 (S)
+     - 1.054 (6 cells), 0.029
+     - shift +0.0273 (S) (``axi_rst_n``)
 
-``scan_in[15]`` and ``scan_out[15]`` (chain on ``axi_clk``) keep +7.87 ns
-or more (S). ``scan_en`` and ``test_mode`` are constant in each mode, so no
-path is timed from them. The ``axi_rst_n`` bound is the tightest port setup
-at slow, through ten cells to the gate ``_102329_``, and it is the block's
-worst setup at the fast corner (+2.634 ns, S). In shift mode
-``axi_rst_n`` to ``u_axi_reset_sync.stage1`` is two cells long and keeps
-+0.0732 ns of hold at fast, the tightest port hold of the block. The
-``out_ready`` input, the tightest group at r17 (+1.600 ns through 9 cells),
-now keeps +2.148 ns through 6.
+``scan_in[15]`` and ``scan_out[15]`` (chain on ``axi_clk``) keep +7.77 ns or
+more (S). ``scan_en`` and ``test_mode`` are constant in each mode, so no
+path is timed from them. The ``rst_n`` bound is the tightest port setup at
+slow, through six cells to ``u_core_reset_sync.stage1``, and it is the
+block's worst setup at the fast corner (+2.633 ns, S). The ``out_ready``
+input, the tightest group at r17 (+1.600 ns through 9 cells), kept +2.148 ns
+through 6 at r19 and keeps +1.874 ns through 7.
+
+In shift mode ``axi_rst_n`` reaches ``u_axi_reset_sync.stage1`` through one
+hold delay cell and keeps +0.0273 ns of hold at fast (S), the tightest hold
+of the block. Its input delay counts from the ``axi_clk`` reference register
+``u_regs.cfg_delta[2]``, whose clock arrives at 1.142 ns, and the
+synchronizer's clock, on another branch of the ``axi_clk`` tree, arrives
+0.108 ns later. The delay cell (0.080 ns) leaves 27 ps over the hold
+requirement. At r19 the same path kept +0.0732 ns in the sessions.
 
 4.6 Paths between ``clk`` and ``axi_clk``
 -----------------------------------------
@@ -408,33 +429,40 @@ The crossings are timed as synchronous with 0.34 ns (setup) and 0.15 ns
      - Cell, wire
      - Launch, capture
    * - ``clk`` to ``axi_clk``, setup slow
-     - ``u_dtd.hang[7][5]``, ``u_regs.s_axil_rdata[15]``
-     - +3.291
-     - 3.414 (11 cells), 0.045
-     - 2.973, 2.400
+     - ``u_dtd.hang[5][0]``, ``u_regs.s_axil_rdata[13]``
+     - +3.651
+     - 3.292 (10 cells), 0.034
+     - 3.027, 2.695
    * - ``axi_clk`` to ``clk``, setup slow
-     - ``u_regs.win_req``, ``u_sequencer.mem_wdata[56]``
-     - +3.327
-     - 3.856 (13 cells), 0.033
-     - 2.651, 2.544
+     - ``u_regs.win_req``, ``u_sequencer.pass_state[1]``
+     - +3.354
+     - 3.651 (15 cells), 0.034
+     - 2.986, 2.707
    * - ``clk`` to ``axi_clk``, hold fast
-     - ``u_sequencer.st_hop_cycles[10]``, ``u_regs.s_axil_rdata[10]``
-     - +0.0456 (S)
-     - 0.242 (3 cells), 0.002
-     - 1.003, 1.155
+     - ``u_sequencer.st_hop_count[7]``, ``u_regs.s_axil_rdata[7]``
+     - +0.1637 (S)
+     - 0.404 (5 cells), 0.002
+     - 1.073, 1.266
    * - ``axi_clk`` to ``clk``, hold fast
-     - ``u_regs.cfg_delta[20]``, ``u_sequencer.sh_delta[20]``
-     - +0.2825 (S)
-     - 0.401 (4 cells), 0.011
-     - 1.035, 1.116
+     - ``u_regs.cfg_dt_thresh[3]``, ``u_sequencer.sh_dt_thresh[3]``
+     - +0.1534 (S)
+     - 0.291 (4 cells), 0.002
+     - 1.141, 1.224
 
-The block's worst hold path is the status read from ``st_hop_cycles`` into
-``s_axil_rdata``, where the ``axi_clk`` leaf is 0.15 ns later than the
-``clk`` leaf and the path has only two gates. The next holds of that report
-are the same read for bit 6 (+0.0521 ns, S) and the window reads from
-``u_sequencer.win_rdata`` into ``u_regs.win_data_hi`` and ``win_data_lo``
-(+0.0526 ns and more, S). The session reads +0.0459 ns on the worst path.
-The ECO revision's crossings differ from the base's by less than 4 ps.
+The status reads from ``u_sequencer`` into ``u_regs`` held the block's six
+tightest holds at r19, the worst +0.0456 ns (S) from ``st_hop_cycles[10]``
+into ``s_axil_rdata[10]`` through two gates. At r23 every read from
+``u_sequencer`` into ``u_regs`` keeps +0.1637 ns or more (S). The worst of
+them, from ``st_hop_count[7]``, passes a buffer and a delay cell from the
+repair after its two gates, and the ``axi_clk`` leaf there is 0.19 ns later
+than the ``clk`` leaf. The shadow copies from ``u_regs`` into
+``u_sequencer`` keep +0.1534 ns or more (S). The mean ``axi_clk`` arrival at
+the crossing registers is 0.023 ns earlier than that of ``clk`` at slow and
+0.056 ns later at fast (``doc/physical.rst`` section 5). On the ECO revision
+the worst ``clk`` to ``axi_clk`` setup moves to ``u_dtd.hang[4][0]`` into
+``s_axil_rdata[12]``, at +3.644 ns (S) against +3.654 ns in the base,
+because band 4's freeze net now also drives the new multiplexer and OR gate.
+Its other crossings differ from the base's by 1 ps or less.
 
 4.7 Hold at the fast corner
 ---------------------------
@@ -450,81 +478,93 @@ path per class and its slack in func and in shift mode.
      - Worst path
      - func, shift
    * - 1
-     - ``u_analysis.u_sram`` ``A_DOUT[13]`` to ``read_word[13]``
-     - +1.587, +1.587
+     - ``u_synthesis.u_sram`` ``A_DOUT[7]`` to ``read_word[7]``
+     - +1.515, +1.515
    * - 2
-     - ``u_sequencer.mem_wdata[32]`` to ``u_history.g_bank[2]``
-       ``A_DIN[32]``
-     - +0.0787, +0.0787
+     - ``g_lane[1]`` ``writeback_data[31]`` to ``g_lane[1]``
+       ``g_bank[2]`` ``A_DIN[31]``
+     - +0.0737, +0.0737
    * - 3
-     - ``g_lane[1]`` ``xf_s4[20]`` to ``g_lane[0]`` ``xf_s1[11]``
-     - +0.0812, +0.0812
-   * - 4, base
-     - ``g_lane[0]`` ``read_q[5][6]`` to ``u_dtd.store[1][693]``
-     - +0.116, +0.116
-   * - 4, ECO
-     - ``g_lane[1]`` ``odd_pipe[1]`` to ``u_dtd.lane_nrm[15]``
-     - +0.114, +0.114
+     - ``g_lane[0]`` ``coef_s4[31]`` to ``coef_s5[31]``
+     - +0.103, +0.103
+   * - 4
+     - ``g_lane[0]`` ``eps_im[8]`` to ``u_dtd.eps_im[2][7][8]``
+     - +0.109, +0.109
    * - 5
-     - ``in_data[11]`` to ``u_input.capture_data[11]``, and in shift
+     - ``s_axil_wdata[31]`` to ``u_regs.w_data[31]``, and in shift
        ``axi_rst_n`` to ``u_axi_reset_sync.stage1``
-     - +0.0855, +0.0732
+     - +0.118, +0.0273 (S)
    * - 6
-     - ``st_hop_cycles[10]`` to ``s_axil_rdata[10]``
-     - +0.0456 (S), +0.0456 (S)
+     - ``u_regs.cfg_dt_thresh[3]`` to ``u_sequencer.sh_dt_thresh[3]``
+     - +0.1534 (S), +0.1534 (S)
 
-The hold paths of classes 3 and 4 and of the new ECO registers enter a
-register's scan input, so hold buffers on those stitches are the lever if
-more margin is wanted there. The block's six tightest holds, all below
-+0.06 ns (S), are reads from ``u_sequencer`` into ``u_regs`` across the
-clock crossing.
+The hold paths of class 4 and of the new ECO registers enter a register's
+scan input, so hold buffers on those stitches are the lever if more margin
+is wanted there. The block's tightest holds are the reset input
+``axi_rst_n`` in shift mode and the data inputs of lane 1's bank 2 in both
+modes, all below +0.09 ns (S). The crossing reads no longer come near them.
 
 5 Report excerpts
 =================
 
-Layout r19, base, session of ``scripts/limiting_paths.tcl``, func slow:
+Layout r23, base, session of ``scripts/limiting_paths.tcl``, func slow:
 
 .. code-block:: text
 
-             0.0089    2.8588 ^ g_lane[0].u_lane.g_bank[0].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
-        2    6.7825    9.6413 ^ g_lane[0].u_lane.g_bank[0].u_sram.u_macro/A_DOUT[30] (RM_IHPSG13_1P_512x64_c2_bm_bist)
-             0.0004    9.6416 ^ g_lane[0].u_lane.read_q[0][30]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-             0.0003   10.5093 ^ g_lane[0].u_lane.read_q[0][30]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-            -0.3221   10.0517   library setup time
-                       0.4101   slack (MET)
+             0.0005    2.6840 ^ u_history.g_bank[1].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+        2    6.7879    9.4719 ^ u_history.g_bank[1].u_sram.u_macro/A_DOUT[14] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+             0.0003    9.4722 ^ u_history.read_q[1][14]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+             0.0013   10.5211 ^ u_history.read_q[1][14]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+            -0.3227   10.0012   library setup time
+                       0.5290   slack (MET)
 
-Layout r19, ECO, session of ``scripts/limiting_paths.tcl``, func slow:
-
-.. code-block:: text
-
-             0.0006    2.9612 ^ u_dtd.hang[6][0]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-        4    0.4347    3.3958 v u_dtd.hang[6][0]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
-        3    0.4699    5.1712 v rebuffer25237/Y (sg13g2_inv_2)
-        1    0.3082    5.5050 v eco_holdoff_or_6/X (sg13g2_or2_1)
-             0.0003    5.6574 ^ u_coef_wen.adapt[6]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
-                       4.4484   slack (MET)
-
-Layout r19, base, sign-off run, func fast (``hold.rpt``):
+Layout r23, ECO, session of ``scripts/limiting_paths.tcl``, func slow:
 
 .. code-block:: text
 
-                       0.0359    0.0010    1.0028 ^ u_sequencer.st_hop_cycles[10]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-        1    8.2640    0.0328    0.0416    1.2466 ^ _140968_/Y (sg13g2_nand3_1)
-                       0.0328    0.0006    1.2472 ^ u_regs.s_axil_rdata[10]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_2)
-                       0.0206    0.0022    1.1545 ^ u_regs.s_axil_rdata[10]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_2)
-                                 0.1500    1.3045   inter-clock uncertainty
-                                -0.1029    1.2016   library hold time
-                                           0.0456   slack (MET)
+             0.0013    3.0098 ^ u_dtd.hang[1][5]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+        4    0.4483    3.4581 v u_dtd.hang[1][5]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+        3    0.4134    4.4210 v rebuffer25580/X (sg13g2_buf_2)
+        1    0.2975    4.7243 v eco_holdoff_or_1/X (sg13g2_or2_1)
+             0.0005    4.9110 ^ u_coef_wen.adapt[1]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                       5.4588   slack (MET)
+
+Layout r23, base, sign-off run, shift fast (``hold.rpt``):
+
+.. code-block:: text
+
+                       0.0205    0.0011    1.1422 ^ u_regs.cfg_delta[2]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                                 0.0000    1.1422 ^ input external delay
+        2    8.9123    0.0172    0.0048    1.1470 ^ axi_rst_n (in)
+        1    4.0892    0.0188    0.0798    1.2268 ^ reset_hold_delay59130/X (sg13g2_dlygate4sd1_1)
+                       0.0188    0.0003    1.2271 ^ u_axi_reset_sync.stage1$_DFF_P_/D (sg13g2_sdfrbpq_2)
+                       0.0226    0.0018    1.2498 ^ u_axi_reset_sync.stage1$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+                                 0.0500    1.2998   clock uncertainty
+                                -0.1000    1.1998   library hold time
+                                           0.0273   slack (MET)
 
 6 Open items
 ============
 
 The sessions do not reproduce sign-off's output budgets (section 2), so no
 output slack in this note rests on the sessions alone. The setup paths of
-the lane returns, of the ``axi_clk`` to ``clk`` crossing and of the
-``out_ready`` input have no one-to-one sign-off figure, because sign-off's
-worst path to the same endpoint starts at another register, and their
-slacks rest on the sessions. The typical corner was timed in the sessions
-and in the sign-off run but is not tabulated here. The sign-off run's
-release bars were not run, and its two failed steps (record of layouts r18
-and r19, section 6) lie outside timing.
+the lane returns, of the ``axi_clk`` to ``clk`` crossing and of ``held[k]``
+into ``adapt[k]`` have no one-to-one sign-off figure, because sign-off's
+worst path to the same endpoint starts at another register, and their slacks
+rest on the sessions. The typical corner was timed in the sessions and in
+the sign-off run but is not tabulated here. The sign-off run's release bars
+were not run.
+
+Both revisions fail sign-off's electrical item ``port_buffers``, on 18
+inputs of the ``s_axil_*`` group (``s_axil_araddr[3]``, ``[4]`` and ``[6]``,
+``s_axil_awaddr[6]``, ``s_axil_awvalid``, ``s_axil_wvalid`` and twelve bits
+of ``s_axil_wdata`` and ``s_axil_wstrb``) that meet a gate with no buffer
+between. The placed layout had a buffer on each of them, and the timing
+repair of the clock tree stage removed it. The item lies outside timing and
+changes no slack in this note. Layout r24 buffers these ports again.
+
+The last steps of the sign-off run, the strict antenna checks of both
+revisions and the wells checks, were stopped before they wrote a result
+(``runs/r21_r22_r23_release_1_1.rst``, section 7), so r23 has no antenna or
+wells result from it. The equivalence checks, the scan shift, the clock
+report and the hand-off views of both revisions passed in the same run.
