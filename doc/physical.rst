@@ -320,8 +320,9 @@ so that placement sees the final area. After global placement the flops are
 stitched by location into 15 chains of 1,032 or 1,033 flops on ``clk`` and
 one of 354 on ``axi_clk`` (layout r15; 1,031 or 1,032 at r03); no chain ends
 on a synchronizer's first stage. In the ECO revision each new register joins
-the chain just ahead of its band's ``adapt`` register; all eight are on
-chain 3, which then holds 1,040.
+the chain just ahead of its band's ``adapt`` register. At r19 all eight
+were on chain 3, which then held 1,040; at r23 they are on chains 2 and 3,
+which hold 1,035 and 1,038 (``doc/eco.rst``, section 5.2).
 ``scan_en`` reaches every flop through a buffer tree of fanout 8 or less, and
 each scan input has its own buffer.
 
