@@ -280,9 +280,10 @@ aec-limiting-paths:
 	  done; \
 	done
 
+AEC_ECO_PATHS_DIR ?= $(AEC_FLOW_DIR)/eco_limiting_paths
 aec-eco-limiting-paths:
 	$(MAKE) --no-print-directory aec-limiting-paths AEC_FINAL_DIR=$(AEC_ECO_RESULTS) \
-	  AEC_PATHS_DIR=$(AEC_FLOW_DIR)/eco_limiting_paths AEC_SPEF_DIR=$(AEC_SPEF_DIR)
+	  AEC_PATHS_DIR=$(AEC_ECO_PATHS_DIR) AEC_SPEF_DIR=$(AEC_SPEF_DIR)
 
 # Global route usage drawn from the router's guides
 aec-congestion-picture:
