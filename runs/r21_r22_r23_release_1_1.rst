@@ -428,7 +428,8 @@ The losses and their causes, as far as they were traced:
    * - r23, whole sign-off
      - ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 55eb6ce,
        09:32 on 2026-12-25; the lanes' last steps (strict antenna deck,
-       well rules) were stopped at 11:05 for r24
+       well rules) were stopped at 11:05 for r24, so r23 has no result of
+       either and both lanes ended as failed
      - final DEF equal to r23's; both sign-offs FAIL on ``port_buffers``
        alone (section 6); the lanes' own checks passed as far as they ran
        (clock report and ECO room with sign-off's parasitics, both
