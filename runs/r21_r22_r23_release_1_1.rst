@@ -453,6 +453,12 @@ The losses and their causes, as far as they were traced:
        because that ``--only`` left out the bench and placement checks
        whose figures it judges, so the run ended ``SIGNOFF FAIL`` for want
        of figures, not on a finding
+   * - CI
+     - ``.ci/run`` in a clean clone of ba2e30e with an empty HOME, started
+       11:06:54
+     - exit 0 in 51 min 15 s; its final DEF equals r24's byte for byte;
+       clock report passed on its own extraction, the late-SRAM cases,
+       route gate, ECO room and both equivalence proofs passed
 
 ``runs/r22_layout.png`` shows the placement of r22, which r23 and r24 keep
 but for the routed repair's cells, and ``runs/r22_congestion.png`` their
