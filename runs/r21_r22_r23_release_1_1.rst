@@ -460,9 +460,11 @@ The losses and their causes, as far as they were traced:
        clock report passed on its own extraction, the late-SRAM cases,
        route gate, ECO room and both equivalence proofs passed
 
-``runs/r22_layout.png`` shows the placement of r22, which r23 and r24 keep
-but for the routed repair's cells, and ``runs/r22_congestion.png`` their
-global route.
+``runs/r24_layout.png`` shows the closing layout, drawn from r24's final
+DEF by ``flow/picture.tcl`` (cells and SRAMs, no wires). r22 to r24 share
+one global route, drawn in ``runs/r22_congestion.png``, and
+``runs/r22_layout.png`` shows r22's placement, which r23 and r24 keep but
+for the routed repair's cells.
 
 9 Not done
 ==========
