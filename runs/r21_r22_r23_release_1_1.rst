@@ -312,8 +312,8 @@ clock figures equal r23's to the ps.
    * - power, workload at typ
      - 90.54 mW (clock 26.78)
      - 90.57 mW
-     - 93.26 mW (clock 29.26), r23
-     - 93.28 mW
+     - 93.26 mW (clock 29.26)
+     - 93.28 mW (r24 ECO)
    * - worst data transition, slow / typ / fast (ns)
      - 0.713 / 0.224 / 0.170
      - not kept
@@ -376,10 +376,36 @@ The losses and their causes, as far as they were traced:
   routed repair's 20 ps hold margin; in shift mode the least is the
   ``axi_rst_n`` input into its synchronizer (+0.062 ns at r24, +0.027 ns
   at r23 before its port buffer came back).
-* Power rises by 2.7 mW, 2.5 mW of it in the clock network: the tree of
-  the new placement, SRAM clock repeaters sized up to ``sg13g2_buf_16``
-  and SRAM buffers moved by the routed stage. The share of each was not
-  measured.
+* Power rises by 2.7 mW, 2.5 mW of it in the clock network, and that is
+  the tree builder's choice of cells. At r24 it built ``clk``'s tree from
+  buffers alone and reported that this adds 38 % to the tree's latency;
+  at r19 it mixed in inverters. Sign-off's per-instance power of the
+  clock network (``power/instances.tsv`` of r19's release run and of
+  r24's ``--record`` run) gives the split below. The flow sets no cell
+  list for the tree, and what made the builder choose differently for
+  the new placement was not traced.
+
+  .. list-table:: Clock network by cell, workload at typ
+     :header-rows: 1
+
+     * - cells
+       - r19 (1.0)
+       - r24 (1.1)
+     * - ``sg13g2_buf_2`` / ``sg13g2_buf_4``
+       - 1,780 / 112 (12.43 mW)
+       - 491 / 2,338 (21.27 mW)
+     * - ``sg13g2_inv_1`` to ``sg13g2_inv_16``
+       - 1,549 (6.34 mW)
+       - none
+     * - ``sg13g2_buf_8`` / ``sg13g2_buf_16``
+       - 298 / 69 (7.81 mW)
+       - 398 / 81 (7.71 mW)
+     * - others (``sg13g2_buf_1``, clock gates, delay cells)
+       - 62 (0.18 mW)
+       - 87 (0.27 mW)
+     * - all clock network cells
+       - 3,870 (26.78 mW)
+       - 3,395 (29.26 mW)
 * ``clk``'s skew and latest insertion at slow grow by 57 and 91 ps with
   the tree of the new placement; sign-off's port skew stays under its
   limits (0.249 ns against 0.5).
