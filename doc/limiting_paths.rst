@@ -1,53 +1,64 @@
 =====================================
-Sanderling-AEC limiting paths, r23
+Sanderling-AEC limiting paths, r24
 =====================================
 
 1 Design
 ========
 
-Sanderling-AEC is laid out on IHP SG13G2 as one flat block of 129,519 placed
+Sanderling-AEC is laid out on IHP SG13G2 as one flat block of 129,543 placed
 cells and 22 SRAMs. The core clock ``clk`` has an 8 ns period, and
 ``axi_clk`` (16 ns) is divided from it outside the block with aligned rising
-edges. Scan shift runs both clocks at 40 ns. Layout r23 of release 1.1 is
-built in two revisions, the base and the ECO revision. Release 1.1 closes on
-layout r24, which is r23 with every input port buffered again
-(``runs/r21_r22_r23_release_1_1.rst``, section 6), and this note gives r23's
-paths. The ECO revision adds ``u_coef_wen.held[7:0]`` with a multiplexer and
-an OR gate per band ahead of ``u_coef_wen.adapt[k]``, 27 cells in all, and
-has 129,546 placed cells.
+edges. Scan shift runs both clocks at 40 ns. Release 1.1 closes on layout
+r24, which repeats r23's stages up to routing and then runs the repair on
+the routed layout again at commit 4262eaa. That repair puts a buffer again
+on each input port that drives logic, 24 ports in all: 23 of the
+``s_axil_*`` inputs and ``axi_rst_n`` (``runs/r21_r22_r23_release_1_1.rst``,
+section 6). Layout r24 is built in two revisions, the base and the ECO
+revision. The ECO revision adds ``u_coef_wen.held[7:0]`` with a multiplexer
+and an OR gate per band ahead of ``u_coef_wen.adapt[k]``, 27 cells in all,
+and has 129,570 placed cells.
 
 This note lists the paths that limit each class of timing in both revisions.
-Every path meets timing. The worst setup slack of the block is +0.3014 ns in
+Every path meets timing. The worst setup slack of the block is +0.3015 ns in
 both revisions (S), on ``u_dtd.state[3]`` to ``u_suppressor.low_re[31]`` in
 func mode at the slow corner, outside the classes below. The worst hold
-slack is +0.0273 ns (S) in both revisions, on the reset input ``axi_rst_n``
+slack is +0.0622 ns (S) in both revisions, on the reset input ``axi_rst_n``
 in shift mode at the fast corner. In func mode the worst hold is +0.0736 ns
 (S), on a data input of lane 1's bank 2.
+
+Away from the 24 buffered ports no endpoint slack of r24 differs from r23's
+sign-off by more than 13 ps, and every path tabulated here outside the ports
+keeps r23's slack to 1 ps. The buffered ports are described in section 4.5.
 
 2 Sources of the figures
 ========================
 
-The endpoint slacks come from the sign-off reports of ``make signoff
-SIGNOFF_FLAGS=--record`` run in a clean clone of commit 55eb6ce, started at
-09:32 on 2026-12-25. That run's final DEFs of both revisions equal those of
-r23 and of the ECO revision built on it byte for byte. Its ``sta.tsv``,
-``setup.rpt`` and ``hold.rpt`` of each mode and corner were read. Its
-summary gives both revisions the verdict FAIL, on one electrical item
-outside timing (section 6), and every timing check of both passed.
+No whole sign-off of r24 has finished yet. The endpoint slacks come from
+the sign-off reports of ``signoff run signoff/aec.toml --only
+placement,routing,power,slack --record -j 4`` on r24, run with signoff 1.6d
+at commit 8a7fe52 from 12:49 to 13:03 on 2026-12-25, and of the same run with
+``signoff/aec_eco.toml`` on the ECO revision. Both read the final DEFs of
+r24 and of its ECO revision. Their ``sta.tsv``, ``setup.rpt`` and
+``hold.rpt`` of each mode and corner were read. Both runs end PARTIAL,
+because only those four checks were run, and all four passed in both
+revisions. The electrical, clock and frozen results come from the earlier
+runs ``--only electrical,slack,clocks,frozen`` on r24 and ``--only
+electrical,slack,clocks,frozen,goals`` on its ECO revision, whose endpoint
+slacks equal those of the record runs. Every check of these runs passed
+except the ECO revision's goals, which failed for want of the figures of the
+checks that its ``--only`` list left out.
 
 The sign-off reports print five paths per group and one start point per
 endpoint, so the worst path of each class and the split of its delay come
-from timing sessions of ``scripts/limiting_paths.tcl`` on r23's final
-databases. Each session reads the cell and SRAM Liberty of one corner, the
-mode's SDC from ``constraints/`` and the SPEF of the corner, and times with
-propagated clocks and on-chip variation. The ECO revision's sessions read
-that run's SPEFs. The base's sessions read the SPEFs of the earlier sign-off
-run ``--only slack,clocks,frozen`` on r23, which equal that run's base SPEFs
-line for line except for the date in the header. Sessions ran for both
-revisions, both modes and all three corners, twelve in all. ``make
-aec-limiting-paths`` and ``make aec-eco-limiting-paths``, each with
-``AEC_SPEF_DIR`` naming a parasitics folder of the revision, run the six
-sessions of a revision.
+from timing sessions of ``scripts/limiting_paths.tcl`` on r24's final
+databases, the routed repair's ``6_final.odb`` and the ECO revision's. Each
+session reads the cell and SRAM Liberty of one corner, the mode's SDC from
+``constraints/`` and the SPEF of the corner from the record run of its
+revision, and times with propagated clocks and on-chip variation. Sessions
+ran for both revisions, both modes and all three corners, twelve in all.
+``make aec-limiting-paths`` and ``make aec-eco-limiting-paths``, each with
+``AEC_SPEF_DIR`` naming the parasitics folder of the revision's record run,
+run the six sessions of a revision.
 
 The session slacks agree with the sign-off endpoint slacks to within 6 ps on
 every path that starts at a register or an input, and most agree to within
@@ -56,7 +67,7 @@ every path that starts at a register or an input, and most agree to within
 with more than 18 ns of slack. Output ports do not agree. On outputs the
 sessions read 12 to 234 ps less than sign-off, in setup and in hold alike.
 The output budgets count from a reference register near the mean clock
-arrival, and on all 120 output paths of the sessions the gap equals the
+arrival, and on all 122 output paths of the sessions the gap equals the
 spread between late and early clock arrival at that register, less the
 path's reconvergence credit, to within 1 ps. The sessions take the early
 arrival at that register for setup and the late one for hold, and sign-off
@@ -80,7 +91,7 @@ sessions. Where one figure is given for both revisions, the two differ by
 The table below gives the worst path of each class, base first where the
 revisions differ.
 
-.. list-table:: Worst slack per class, layout r23
+.. list-table:: Worst slack per class, layout r24
    :header-rows: 1
 
    * - Class
@@ -113,8 +124,8 @@ revisions differ.
      - +0.109
    * - 5 ports (worst group)
      - +1.775 (``rst_n``)
-     - +0.118 (``s_axil_wdata[31]``)
-     - +0.0273 (S) (``axi_rst_n``)
+     - +0.133 (S) (``out_data[3]``)
+     - +0.0622 (S) (``axi_rst_n``)
    * - 6 ``clk`` and ``axi_clk``
      - +3.354 (``axi_clk`` to ``clk``)
      - +0.1534 (S) (``axi_clk`` to ``clk``)
@@ -125,7 +136,9 @@ except on the paths into ``u_coef_wen`` (section 4.2) and on the ``clk`` to
 ``axi_clk`` setup (section 4.6). Setup in shift mode keeps +16.88 ns or more
 (S), and the scan ports keep +21.38 ns (S) against their 16 ns budget, so
 shift limits only hold. The typical corner limits nothing, with a worst
-setup of +2.336 ns and a worst hold of +0.0617 ns (S).
+setup of +2.336 ns and a worst hold of +0.112 ns (S). At r23 the worst port
+hold in func mode was ``s_axil_wdata[31]`` (+0.118 ns) and in shift mode
+``axi_rst_n`` (+0.0273 ns, S).
 
 4 Limiting paths
 ================
@@ -157,7 +170,7 @@ The read paths below are limited by the SRAMs' clock-to-output time.
 The 512x64 macro's ``A_DOUT`` arrives 6.79 ns after ``A_CLK`` at the slow
 corner, and the read register sits next to the macro, so the path is one
 cell long. On this path the read register's early clock arrival is 0.16 ns
-ahead of the SRAM's late one. Every SRAM lies inside its lead window at r23
+ahead of the SRAM's late one. Every SRAM lies inside its lead window at r24
 (``doc/physical.rst`` section 9), and history bank 1, with a lead of
 0.184 ns at slow, sets this class. At r19 the class kept +0.410 ns on lane
 0's bank 0, one of the six SRAMs then outside their windows, and at r17
@@ -380,7 +393,7 @@ the base's by 1 ps or less.
    * - ``s_axil_*`` inputs, 8.8
      - +4.323 (``s_axil_bready``)
      - 1.913 (8 cells), 0.087
-     - +0.118 (``s_axil_wdata[31]``)
+     - +0.160 (S) (``s_axil_wdata[8]``)
    * - ``s_axil_*`` outputs, 8.8
      - +5.042 (S) (``s_axil_rdata[7]``)
      - 1.833, 0.082
@@ -390,13 +403,13 @@ the base's by 1 ps or less.
      - 1.444, 0.103
      - +0.159 (``scan_in[2]``)
    * - ``scan_out`` on ``clk``, 3.2 (shift 16)
-     - +2.183 (S) (``scan_out[8]``), shift +21.38 (S)
+     - +2.182 (S) (``scan_out[8]``), shift +21.38 (S)
      - 2.265, 0.198
      - +0.274 (S) (``scan_out[14]``)
    * - ``rst_n`` and ``axi_rst_n``, 3.2 (shift 16)
      - +1.775 (``rst_n``), shift +16.88 (S)
      - 1.054 (6 cells), 0.029
-     - shift +0.0273 (S) (``axi_rst_n``)
+     - shift +0.0622 (S) (``axi_rst_n``)
 
 ``scan_in[15]`` and ``scan_out[15]`` (chain on ``axi_clk``) keep +7.77 ns or
 more (S). ``scan_en`` and ``test_mode`` are constant in each mode, so no
@@ -406,13 +419,23 @@ block's worst setup at the fast corner (+2.633 ns, S). The ``out_ready``
 input, the tightest group at r17 (+1.600 ns through 9 cells), kept +2.148 ns
 through 6 at r19 and keeps +1.874 ns through 7.
 
-In shift mode ``axi_rst_n`` reaches ``u_axi_reset_sync.stage1`` through one
-hold delay cell and keeps +0.0273 ns of hold at fast (S), the tightest hold
-of the block. Its input delay counts from the ``axi_clk`` reference register
-``u_regs.cfg_delta[2]``, whose clock arrives at 1.142 ns, and the
-synchronizer's clock, on another branch of the ``axi_clk`` tree, arrives
-0.108 ns later. The delay cell (0.080 ns) leaves 27 ps over the hold
-requirement. At r19 the same path kept +0.0732 ns in the sessions.
+The port buffers that r24 puts back are ``sg13g2_buf_1`` cells ahead of the
+ports' logic loads. Each adds 30 to 50 ps to the hold of its paths at the
+fast corner (S). The group's setup limit stays on ``s_axil_bready``, which
+kept its buffer at r23. The tightest AXI4-Lite input hold moves from
+``s_axil_wdata[31]`` (+0.118 ns at r23) to ``s_axil_wdata[8]``, which also
+kept its buffer, so the tightest port hold of func mode is now that of the
+``out_*`` outputs, +0.133 ns (S).
+
+In shift mode ``axi_rst_n`` reaches ``u_axi_reset_sync.stage1`` through its
+port buffer and one hold delay cell and keeps +0.0622 ns of hold at fast
+(S), the tightest hold of the block. Its input delay counts from the
+``axi_clk`` reference register ``u_regs.cfg_delta[2]``, whose clock arrives
+at 1.142 ns, and the synchronizer's clock, on another branch of the
+``axi_clk`` tree, arrives 0.108 ns later. The port buffer (0.035 ns) and the
+delay cell (0.079 ns) leave 62 ps over the hold requirement. At r23, without
+the port buffer, the path kept +0.0273 ns (S), and at r19 +0.0732 ns in the
+sessions.
 
 4.6 Paths between ``clk`` and ``axi_clk``
 -----------------------------------------
@@ -451,9 +474,9 @@ The crossings are timed as synchronous with 0.34 ns (setup) and 0.15 ns
 
 The status reads from ``u_sequencer`` into ``u_regs`` held the block's six
 tightest holds at r19, the worst +0.0456 ns (S) from ``st_hop_cycles[10]``
-into ``s_axil_rdata[10]`` through two gates. At r23 every read from
-``u_sequencer`` into ``u_regs`` keeps +0.1637 ns or more (S). The worst of
-them, from ``st_hop_count[7]``, passes a buffer and a delay cell from the
+into ``s_axil_rdata[10]`` through two gates. At r24, as at r23, every read
+from ``u_sequencer`` into ``u_regs`` keeps +0.1637 ns or more (S). The worst
+of them, from ``st_hop_count[7]``, passes a buffer and a delay cell from the
 repair after its two gates, and the ``axi_clk`` leaf there is 0.19 ns later
 than the ``clk`` leaf. The shadow copies from ``u_regs`` into
 ``u_sequencer`` keep +0.1534 ns or more (S). The mean ``axi_clk`` arrival at
@@ -491,9 +514,9 @@ path per class and its slack in func and in shift mode.
      - ``g_lane[0]`` ``eps_im[8]`` to ``u_dtd.eps_im[2][7][8]``
      - +0.109, +0.109
    * - 5
-     - ``s_axil_wdata[31]`` to ``u_regs.w_data[31]``, and in shift
+     - ``u_output.out_data[3]`` to ``out_data[3]``, and in shift
        ``axi_rst_n`` to ``u_axi_reset_sync.stage1``
-     - +0.118, +0.0273 (S)
+     - +0.133 (S), +0.0622 (S)
    * - 6
      - ``u_regs.cfg_dt_thresh[3]`` to ``u_sequencer.sh_dt_thresh[3]``
      - +0.1534 (S), +0.1534 (S)
@@ -507,7 +530,7 @@ modes, all below +0.09 ns (S). The crossing reads no longer come near them.
 5 Report excerpts
 =================
 
-Layout r23, base, session of ``scripts/limiting_paths.tcl``, func slow:
+Layout r24, base, session of ``scripts/limiting_paths.tcl``, func slow:
 
 .. code-block:: text
 
@@ -518,7 +541,7 @@ Layout r23, base, session of ``scripts/limiting_paths.tcl``, func slow:
             -0.3227   10.0012   library setup time
                        0.5290   slack (MET)
 
-Layout r23, ECO, session of ``scripts/limiting_paths.tcl``, func slow:
+Layout r24, ECO, session of ``scripts/limiting_paths.tcl``, func slow:
 
 .. code-block:: text
 
@@ -529,19 +552,20 @@ Layout r23, ECO, session of ``scripts/limiting_paths.tcl``, func slow:
              0.0005    4.9110 ^ u_coef_wen.adapt[1]$_DFFE_PP0P_/D (sg13g2_sdfrbpq_1)
                        5.4588   slack (MET)
 
-Layout r23, base, sign-off run, shift fast (``hold.rpt``):
+Layout r24, base, sign-off record run, shift fast (``hold.rpt``):
 
 .. code-block:: text
 
                        0.0205    0.0011    1.1422 ^ u_regs.cfg_delta[2]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
                                  0.0000    1.1422 ^ input external delay
-        2    8.9123    0.0172    0.0048    1.1470 ^ axi_rst_n (in)
-        1    4.0892    0.0188    0.0798    1.2268 ^ reset_hold_delay59130/X (sg13g2_dlygate4sd1_1)
-                       0.0188    0.0003    1.2271 ^ u_axi_reset_sync.stage1$_DFF_P_/D (sg13g2_sdfrbpq_2)
+        2    9.8914    0.0177    0.0054    1.1476 ^ axi_rst_n (in)
+        1    1.8019    0.0121    0.0351    1.1827 ^ port_buffer59131/X (sg13g2_buf_1)
+        1    4.3744    0.0194    0.0788    1.2616 ^ reset_hold_delay59130/X (sg13g2_dlygate4sd1_1)
+                       0.0194    0.0003    1.2618 ^ u_axi_reset_sync.stage1$_DFF_P_/D (sg13g2_sdfrbpq_2)
                        0.0226    0.0018    1.2498 ^ u_axi_reset_sync.stage1$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
                                  0.0500    1.2998   clock uncertainty
-                                -0.1000    1.1998   library hold time
-                                           0.0273   slack (MET)
+                                -0.1001    1.1997   library hold time
+                                           0.0622   slack (MET)
 
 6 Open items
 ============
@@ -552,19 +576,18 @@ the lane returns, of the ``axi_clk`` to ``clk`` crossing and of ``held[k]``
 into ``adapt[k]`` have no one-to-one sign-off figure, because sign-off's
 worst path to the same endpoint starts at another register, and their slacks
 rest on the sessions. The typical corner was timed in the sessions and in
-the sign-off run but is not tabulated here. The sign-off run's release bars
-were not run.
+the sign-off runs but is not tabulated here.
 
-Both revisions fail sign-off's electrical item ``port_buffers``, on 18
-inputs of the ``s_axil_*`` group (``s_axil_araddr[3]``, ``[4]`` and ``[6]``,
-``s_axil_awaddr[6]``, ``s_axil_awvalid``, ``s_axil_wvalid`` and twelve bits
-of ``s_axil_wdata`` and ``s_axil_wstrb``) that meet a gate with no buffer
-between. The placed layout had a buffer on each of them, and the timing
-repair of the clock tree stage removed it. The item lies outside timing and
-changes no slack in this note. Layout r24 buffers these ports again.
-
-The last steps of the sign-off run, the strict antenna checks of both
-revisions and the wells checks, were stopped before they wrote a result
-(``runs/r21_r22_r23_release_1_1.rst``, section 7), so r23 has no antenna or
-wells result from it. The equivalence checks, the scan shift, the clock
-report and the hand-off views of both revisions passed in the same run.
+The sign-off figures of r24 come from runs limited with ``--only``, so r24
+has no whole sign-off yet. Sign-off's electrical item ``port_buffers``
+passes on r24 in both revisions. At r23 it failed in both, on 18 inputs of
+the ``s_axil_*`` group that met a gate with no buffer between, after the
+timing repair of the clock tree stage had removed their buffers. The strict
+antenna checks, the wells checks, the equivalence checks, the scan shift and
+the hand-off views were not part of these runs. The last whole sign-off,
+that of r23 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 55eb6ce), passed the equivalence checks, the scan shift, the clock
+report and the views of both revisions, and its strict antenna and wells
+checks were stopped before they wrote a result
+(``runs/r21_r22_r23_release_1_1.rst``, section 8). Neither r23 nor r24 has
+an antenna or wells result, and the release bars have not been run on r24.
