@@ -245,15 +245,21 @@ moved cells.
 5.2 Results
 -----------
 
-The figures below come from layout r23 of release 1.1 and its ECO, as
-rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 55eb6ce, started at 09:32 on 2026-12-25. The final DEFs of both
-revisions equal those of r23 and of the ECO revision built on it byte for
-byte, and the script's messages are the same in both builds. The record of
-the layout is ``runs/r21_r22_r23_release_1_1.rst``, which also gives layout
-r24, r23 with every input port buffered again, on which release 1.1 closes.
+The figures below come from layout r24, on which release 1.1 closes, and
+the ECO revision built on it with ``make aec-eco-synth aec-eco-layout``.
+Layout r24 repeats r23's stages up to routing and then runs the repair on
+the routed layout again, which buffers 24 input ports again
+(``runs/r21_r22_r23_release_1_1.rst``, section 6). The layout figures are
+from the script's log and the final DEF. The sign-off figures are from
+``signoff run signoff/aec_eco.toml --only
+electrical,slack,clocks,frozen,goals`` and ``--only
+placement,routing,power,slack --record`` (12:50 to 13:03 on 2026-12-25,
+commit 8a7fe52) on the revision. No whole sign-off of r24 has finished,
+so the figures marked r23 are those of r23's whole sign-off (``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 55eb6ce). The script's
+messages on r24 are the same as on r23.
 
-.. list-table:: ECO on layout r23
+.. list-table:: ECO on layout r24
    :header-rows: 1
 
    * - figure
@@ -275,35 +281,41 @@ r24, r23 with every input port buffered again, on which release 1.1 closes.
      - seven leaves (``clknet_leaf_`` 669, 682 to 686 and 690), none over 7
        sinks
    * - registers, scan
-     - 15,849 on 16 chains; chains 2 and 3 hold 1,035 and 1,038; scan
-       shift through all 16 passed (``make aec-eco-checks``)
+     - 15,849 on 16 chains; chains 2 and 3 hold 1,035 and 1,038 in the
+       final DEF; scan shift through all 16 passed at r23 (``make
+       aec-eco-checks``), not run on r24
    * - equivalence with the patched RTL
-     - the equivalence check exit 0, EQUIVALENT; a copy with one gate
-       changed gives NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
-       ``aec-eco-equiv-bad``)
+     - at r23 the equivalence check exit 0, EQUIVALENT; a copy with one
+       gate changed gives NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
+       ``aec-eco-equiv-bad``); not run on r24
    * - worst path into ``adapt[k]``, slow corner
      - +5.459 ns, from +5.678 ns in the base (``doc/limiting_paths.rst``)
    * - strict antenna check of the GDS
-     - no marker at r19 (``make antenna-check-eco``); not run to the end
-       on r23, see below
+     - no marker at r19 (``make antenna-check-eco``); no result at r23 or
+       r24, see below
 
 Before the ECO the unit's region holds 38.2 % and each of its three leaves
-keeps two free sinks (``make aec-eco-room``). Each leaf of the new registers
-gains one sink and ``clknet_leaf_682_clk`` two, and no register's clock
-arrives more than 0.018 ns later at slow than in the base in sign-off's
-timing. The scan stitches between ``held[k]`` and ``adapt[k]`` keep
-+0.169 ns of hold or more at fast. ``held[2]`` and ``held[4]`` take their
-reset from a buffer that also drives two registers of
+keeps two free sinks (``make aec-eco-room`` at r23). Each leaf of the new
+registers gains one sink and ``clknet_leaf_682_clk`` two, and no register's
+clock arrives more than 0.018 ns later at slow than in the base in
+sign-off's timing. The scan stitches between ``held[k]`` and ``adapt[k]``
+keep +0.169 ns of hold or more at fast. ``held[2]`` and ``held[4]`` take
+their reset from a buffer that also drives two registers of
 ``u_history.new_sample``, whose recovery falls by up to 0.257 ns at slow to
-+3.776 ns. Sign-off gives the revision the verdict FAIL on the electrical
-item ``port_buffers`` alone, which the base fails in the same way
-(``doc/limiting_paths.rst`` section 6), and every timing check passes with
-+0.3014 ns of setup and +0.0273 ns of hold.
++3.776 ns. These figures equal r23's to 1 ps. Every check of the two
+sign-off runs passed except goals, which failed for want of the figures of
+the checks that its ``--only`` list left out. The electrical item
+``port_buffers`` passes, and timing passes with +0.3015 ns of setup and
++0.0622 ns of hold. At r23 the whole sign-off failed both revisions on
+``port_buffers`` alone (``doc/limiting_paths.rst`` section 6), and the
+worst hold was +0.0273 ns, on ``axi_rst_n`` before its port buffer came
+back.
 
-The strict antenna check of the ECO's GDS and the wells check after it were
-stopped in this run before they wrote a result
-(``runs/r21_r22_r23_release_1_1.rst``, section 7), so the antenna row above
-is r19's. The base revision's checks were stopped in the same way.
+The strict antenna check of the ECO's GDS and the wells check after it
+need a whole sign-off. In r23's run both were stopped before they wrote a
+result (``runs/r21_r22_r23_release_1_1.rst``, section 8), and the base
+revision's checks were stopped in the same way, so the antenna row above
+is r19's.
 
 At r19 the same script added 26 cells, the extra one a buffer that split the
 scan enable of ``adapt[6]``, and routed 55 nets again, with the flow's worst
