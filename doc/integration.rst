@@ -585,23 +585,25 @@ The abstract of release 1.1 keeps release 1.0's. ``scripts/lef_compare.py``
 compares the outline and every pin's direction, use, layers and rectangles
 of two LEF views, order aside (``make abstract-check ABSTRACT_REF=...``),
 and fails on a copy with one pin rectangle moved (``make lef-compare-bad``).
-On the views of layout r19 and of layouts r22 and r23 (``make aec-views``)
-it found 1 macro, 209 pins and 289 pin rectangles equal. The obstructions and the
+On the views of layout r19 and of layouts r22, r23 and r24 (``make
+aec-views``) it found 1 macro, 209 pins and 289 pin rectangles equal. The obstructions and the
 antenna figures of the pins differ, so the chip's routing and antenna
 checks take 1.1's LEF.
 
 The Liberty views change at the ports with the clock tree. Both releases
-have the same 207 signal pins and the same arcs. The table gives the clock
-insertion delay that the views carry, over their input slew range.
+have the same 207 signal pins and the same 306 arcs
+(``scripts/liberty_arcs.py`` on the views of r19 and r24). The table gives
+the clock insertion delay that the views carry, over their input slew
+range. r23's views give the same figures to the ps.
 
-.. list-table:: Clock insertion delay in the Liberty views (ns), r19 (1.0) and r23
+.. list-table:: Clock insertion delay in the Liberty views (ns), r19 (1.0) and r24 (1.1)
    :header-rows: 1
 
    * - clock and corner
      - least, 1.0
      - most, 1.0
-     - least, r23
-     - most, r23
+     - least, 1.1
+     - most, 1.1
    * - ``clk``, slow
      - 1.805 to 1.971
      - 2.752 to 2.917
@@ -623,10 +625,11 @@ insertion delay that the views carry, over their input slew range.
      - 1.140 to 1.316
      - 1.148 to 1.325
 
-Over the largest entry of each arc's table at slow, clock-to-output grows by
-a median of 0.16 ns (-0.39 to +0.85 ns over the 170 arcs), setup changes by
--0.06 ns (-0.72 to +0.70 ns over 110) and hold by +0.11 ns (-0.58 to
-+0.64 ns over 108); at fast by about a third as much. The ``clk`` pin's
+Over the largest entry of each arc's tables at slow (rise and fall
+together), clock-to-output grows by a median of 0.23 ns (-0.31 to +0.85 ns
+over the 85 arcs), setup changes by -0.06 ns (-0.74 to +0.70 ns over 110)
+and hold by +0.14 ns (-0.56 to +0.51 ns over 108); at fast by about half
+as much (+0.11, -0.01 and +0.06 ns). The ``clk`` pin's
 capacitance rises from 49.3 to 74.2 fF at slow. The chip must time with 1.1's Liberty views.
 
 Sign-off's DRC ran without the kit's extra rules and without density checks
