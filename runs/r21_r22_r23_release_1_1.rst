@@ -368,10 +368,42 @@ clock figures equal r23's to the ps.
 The losses and their causes, as far as they were traced:
 
 * Setup falls by 37 ps on the same class of path (``u_dtd.state`` into
-  the suppressor's low band sums at slow). The placement changed with the
-  pins fixed from 1.0 (the flow's global placement without pins is then
-  skipped) and with the padding beside ``aec_coef_wen``; the path itself
-  was not traced further.
+  the suppressor's low band sums at slow), and the loss is in the clock,
+  not the data. Timing sessions of ``scripts/limiting_paths.tcl``'s
+  set-up (func, slow, sign-off's SPEF of each run) on r19's and r24's
+  final databases give the worst path of each:
+
+  .. list-table:: Worst setup path at slow, func mode (ns)
+     :header-rows: 1
+
+     * - part of the path
+       - r19, ``state[4]`` to ``low_im[32]``
+       - r24, ``state[3]`` to ``low_re[33]``
+     * - launch clock at the register
+       - 2.920
+       - 3.045
+     * - data, clock pin to D
+       - 6.765
+       - 6.652
+     * - capture clock less the period
+       - 2.529
+       - 2.536
+     * - reconvergence credit
+       - 0.077
+       - 0.061
+     * - setup time
+       - 0.343
+       - 0.354
+     * - slack
+       - +0.337
+       - +0.306
+
+  The data path is 0.113 ns faster at r24, but ``u_dtd``'s leaf arrives
+  0.125 ns later while the suppressor's leaves arrive as at r19, and the
+  two share less of the tree (16 ps less credit). The later leaf belongs
+  to the tree built from buffers alone (next item). Sign-off's own worst
+  path at r24 is ``state[3]`` to ``low_re[31]`` at +0.301 ns, which read
+  +0.539 ns at r19.
 * Hold at fast in functional mode rises (+0.046 to +0.074 ns) with the
   routed repair's 20 ps hold margin; in shift mode the least is the
   ``axi_rst_n`` input into its synchronizer (+0.062 ns at r24, +0.027 ns
