@@ -369,9 +369,10 @@ The losses and their causes, as far as they were traced:
 
 * Setup falls by 37 ps on the same class of path (``u_dtd.state`` into
   the suppressor's low band sums at slow), and the loss is in the clock,
-  not the data. Timing sessions of ``scripts/limiting_paths.tcl``'s
-  set-up (func, slow, sign-off's SPEF of each run) on r19's and r24's
-  final databases give the worst path of each:
+  not the data. Two timing sessions on r19's and r24's final databases,
+  each loading the libraries, constraints and sign-off's SPEF as
+  ``scripts/limiting_paths.tcl`` does (func, slow) and then running
+  ``report_checks``, give the worst path of each:
 
   .. list-table:: Worst setup path at slow, func mode (ns)
      :header-rows: 1
