@@ -444,8 +444,14 @@ The losses and their causes, as far as they were traced:
   limits (0.249 ns against 0.5).
 * The worst clock pin transition rises from 0.261 to 0.439 ns at slow, at
   the input of the tree buffer ``clkbuf_9_3_0_clk`` (0.440 ns at r22
-  already); it stays under the 0.8 ns limit, and its cause was not
-  traced.
+  already), and stays under the 0.8 ns limit. A timing session on r24's
+  final database with sign-off's slow SPEF shows the cause: the tree net
+  ``clknet_8_1_0_clk`` is driven by an ``sg13g2_buf_1`` and carries,
+  besides that buffer 280 um away, the own buffers of two SRAMs that the
+  clock stages moved onto it (``sram_clock44855`` and ``sram_clock44857``,
+  0.068 pF in all). The moves judge the SRAM's clock pin, which stays
+  sharp behind its ``sg13g2_buf_8``, and not the transition on the tree
+  net they join.
 
 8 Runs
 ======
