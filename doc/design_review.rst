@@ -261,8 +261,9 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
      - The kit's extra DRC rules had never run.
      - Run once through the sign-off command on r15's base GDS.
      - ``signoff/aec_drc_extra.toml``: passed on r15 in 2 h 56 min; not
-       run on r17; passed on r18's base; passed on both revisions of r19,
-       no marker (``runs/r18_r19_release.rst``, section 5)
+       run on r17; passed on r18's base; passed on both revisions of r19
+       and of r24, no marker (``runs/r18_r19_release.rst``, section 5;
+       ``runs/r21_r22_r23_release_1_1.rst``, section 9)
    * - CL-06
      - Macros abutted: the strips of neighbouring columns along their long
        edges, each delay line's top edge on the north strips. The kit's
@@ -331,3 +332,13 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
        (r24: 24 ports).
      - sign-off ``electrical`` on r24: passed (``--only
        electrical,slack,clocks,frozen``)
+   * - CL-12
+     - The clock stages move an SRAM's own buffer onto another tree net
+       and judge the SRAM's clock pin, not the net they join. At r24 two
+       SRAM buffers hang on ``clknet_8_1_0_clk``, driven by an
+       ``sg13g2_buf_1`` over 280 um, whose transition is the block's
+       worst clock transition (0.439 ns at slow, 0.261 ns at r19).
+     - None: the transition lies under the 0.8 ns limit. Listed as a
+       weakness.
+     - the clock report's transition of every clock pin at three corners
+       in both modes, against 0.8 ns; sign-off ``electrical``
