@@ -16,7 +16,7 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CELL_MODELS  := tb/cells/sg13g2_slgcp_1.sv
 
-.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks abstract-check lef-compare-bad antenna-check antenna-check-eco antenna-check-bad wells-check wells-check-eco wells-check-bad ci signoff clean
+.PHONY: macro-gap-check all tables lint bench bench-4lanes model-check synth floorplan place check-floorplan picture early function-checks power-sources-check goals-check layout-checks abstract-check lef-compare-bad antenna-check antenna-check-eco antenna-check-bad wells-check wells-check-eco wells-check-bad ci signoff signoff-wait-base clean
 
 all: lint bench
 
@@ -221,15 +221,20 @@ ci: function-checks macro-gap-check wells-check-bad aec-layout goals-check layou
 # file under $(SIGNOFF_OUT), and the time of each lane and the whole is
 # printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from both sign-offs.
+# The two sign-offs run one after the other: side by side at r24 they
+# peaked at 48 GB and the ECO revision's was killed for want of memory.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS   ?=
+SIGNOFF_BASE_DONE = $(SIGNOFF_OUT)/base_signoff.done
 SIGNOFF_BASE = "signoff run signoff/aec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec" \
+               "touch $(SIGNOFF_BASE_DONE)" \
                "$(MAKE) --no-print-directory layout-checks xprop xprop-bad scan-shift scan-shift-bad \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec/parasitics" \
                "$(MAKE) --no-print-directory aec-equiv aec-equiv-bad aec-views lef-compare-bad antenna-check antenna-check-bad" \
                "$(MAKE) --no-print-directory wells-check wells-check-bad"
 SIGNOFF_ECO  = "$(MAKE) --no-print-directory aec-eco-room aec-eco-room-bad" \
                "$(MAKE) --no-print-directory eco-bench eco-bench-base-fails aec-eco-synth aec-eco-layout" \
+               "$(MAKE) --no-print-directory signoff-wait-base" \
                "signoff run signoff/aec_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/aec_eco" \
                "$(MAKE) --no-print-directory aec-eco-checks aec-eco-equiv aec-eco-equiv-bad aec-eco-views antenna-check-eco \
                  AEC_SPEF_DIR=$(SIGNOFF_OUT)/aec_eco/parasitics" \
@@ -246,6 +251,7 @@ endef
 
 signoff: aec-layout
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_BASE_DONE)
 	@start=$$(date +%s); \
 	$(call signoff_lane,base,$(SIGNOFF_BASE)) & base=$$!; \
 	$(call signoff_lane,eco,$(SIGNOFF_ECO)) & eco=$$!; \
@@ -254,6 +260,9 @@ signoff: aec-layout
 	grep -h "^SIGNOFF " $(SIGNOFF_OUT)/lane_base.log $(SIGNOFF_OUT)/lane_eco.log || true; \
 	echo "lanes side by side: $$(( $$(date +%s) - start )) s"; \
 	if [ $$base_rc -ne 0 ] || [ $$eco_rc -ne 0 ]; then exit 1; fi
+
+signoff-wait-base:
+	while [ ! -e $(SIGNOFF_BASE_DONE) ]; do sleep 30; done
 
 clean:
 	rm -rf $(BUILD)/sim
