@@ -222,7 +222,7 @@ ci: function-checks macro-gap-check wells-check-bad aec-layout goals-check layou
 # printed at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from both sign-offs.
 # The two sign-offs run one after the other: side by side at r24 they
-# peaked at 48 GB and the ECO revision's was killed for want of memory.
+# filled the 47 GB and the ECO revision's was killed for want of memory.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS   ?=
 SIGNOFF_BASE_DONE = $(SIGNOFF_OUT)/base_signoff.done

@@ -254,8 +254,10 @@ from the script's log and the final DEF. The sign-off figures are from
 ``signoff run signoff/aec_eco.toml --only
 electrical,slack,clocks,frozen,goals`` and ``--only
 placement,routing,power,slack --record`` (12:50 to 13:03 on 2026-12-25,
-commit 8a7fe52) on the revision. No whole sign-off of r24 has finished,
-so the figures marked r23 are those of r23's whole sign-off (``make signoff
+commit 8a7fe52) on the revision. The revision's whole sign-off in r24's
+release run (``runs/r21_r22_r23_release_1_1.rst``, section 9) ended
+``SIGNOFF PASS aec_eco: 31 passed`` with the same slacks, and the figures
+marked r23 are those of r23's whole sign-off (``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of commit 55eb6ce). The script's
 messages on r24 are the same as on r23.
 
@@ -287,12 +289,12 @@ messages on r24 are the same as on r23.
    * - equivalence with the patched RTL
      - at r23 the equivalence check exit 0, EQUIVALENT; a copy with one
        gate changed gives NOT-EQUIVALENT, exit 1 (``make aec-eco-equiv``,
-       ``aec-eco-equiv-bad``); not run on r24
+       ``aec-eco-equiv-bad``); the same at r24 in its release run
    * - worst path into ``adapt[k]``, slow corner
      - +5.459 ns, from +5.678 ns in the base (``doc/limiting_paths.rst``)
    * - strict antenna check of the GDS
-     - no marker at r19 (``make antenna-check-eco``); no result at r23 or
-       r24, see below
+     - no marker at r24 in its release run (``make antenna-check-eco``),
+       as at r19; no result at r23
 
 Before the ECO the unit's region holds 38.2 % and each of its three leaves
 keeps two free sinks (``make aec-eco-room`` at r23). Each leaf of the new
@@ -312,10 +314,10 @@ worst hold was +0.0273 ns, on ``axi_rst_n`` before its port buffer came
 back.
 
 The strict antenna check of the ECO's GDS and the wells check after it
-need a whole sign-off. In r23's run both were stopped before they wrote a
-result (``runs/r21_r22_r23_release_1_1.rst``, section 8), and the base
-revision's checks were stopped in the same way, so the antenna row above
-is r19's.
+run in ``make signoff``'s ECO lane. In r23's run both were stopped before
+they wrote a result (``runs/r21_r22_r23_release_1_1.rst``, section 8). In
+r24's release run both passed with no marker, as did the kit's extra DRC
+rules on the revision's final GDS (same record, section 9).
 
 At r19 the same script added 26 cells, the extra one a buffer that split the
 scan enable of ``adapt[6]``, and routed 55 nets again, with the flow's worst

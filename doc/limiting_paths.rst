@@ -33,7 +33,11 @@ keeps r23's slack to 1 ps. The buffered ports are described in section 4.5.
 2 Sources of the figures
 ========================
 
-No whole sign-off of r24 has finished yet. The endpoint slacks come from
+The release run of r24 (``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit b188f28, ``runs/r21_r22_r23_release_1_1.rst``, section 9)
+ended ``SIGNOFF PASS`` in both revisions with the same worst setup and hold
+slacks as the runs below (+0.3015 and +0.0622 ns), and its timing reports
+were not read for this note. The endpoint slacks come from
 the sign-off reports of ``signoff run signoff/aec.toml --only
 placement,routing,power,slack --record -j 4`` on r24, run with signoff 1.6d
 at commit 8a7fe52 from 12:49 to 13:03 on 2026-12-25, and of the same run with
@@ -578,16 +582,12 @@ worst path to the same endpoint starts at another register, and their slacks
 rest on the sessions. The typical corner was timed in the sessions and in
 the sign-off runs but is not tabulated here.
 
-The sign-off figures of r24 come from runs limited with ``--only``, so r24
-has no whole sign-off yet. Sign-off's electrical item ``port_buffers``
-passes on r24 in both revisions. At r23 it failed in both, on 18 inputs of
-the ``s_axil_*`` group that met a gate with no buffer between, after the
-timing repair of the clock tree stage had removed their buffers. The strict
-antenna checks, the wells checks, the equivalence checks, the scan shift and
-the hand-off views were not part of these runs. The last whole sign-off,
-that of r23 (``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 55eb6ce), passed the equivalence checks, the scan shift, the clock
-report and the views of both revisions, and its strict antenna and wells
-checks were stopped before they wrote a result
-(``runs/r21_r22_r23_release_1_1.rst``, section 8). Neither r23 nor r24 has
-an antenna or wells result, and the release bars have not been run on r24.
+The sign-off figures of this note come from runs limited with ``--only``.
+Sign-off's electrical item ``port_buffers`` passes on r24 in both
+revisions. At r23 it failed in both, on 18 inputs of the ``s_axil_*`` group
+that met a gate with no buffer between, after the timing repair of the
+clock tree stage had removed their buffers. r24's release run signed off
+both revisions with the release bars, and its lanes passed the strict
+antenna deck and the well rules (no marker in either revision), the
+equivalence checks, the scan shift, the clock report and the views
+(``runs/r21_r22_r23_release_1_1.rst``, section 9).

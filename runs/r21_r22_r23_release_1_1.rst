@@ -579,12 +579,81 @@ either GDS. The well deck's report holds the 4,128 NW.b1 markers inside
 the SRAMs' outlines that sign-off does not count (README, section 1); the
 kit's well tables on the GDS as streamed run in ``make signoff``.
 
-9 Not done
-==========
+**Release run.** ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit b188f28 (a fresh folder beside the project, ``build``
+linked to an empty folder under /var/cache, an empty HOME), started at
+15:34:55 once the extra-rules runs had ended. It rebuilt both revisions
+from the RTL. Both final DEFs equal r24's byte for byte (``cmp``), and
+both GDS equal r24's apart from their time stamps (``scripts/gds_same.py``:
+16,745,231 and 16,748,063 records equal, 289 time stamps differ). The
+base lane's sign-off ran with the release bars:
 
-The release runs on r24 did not fit in this session: ``make signoff
-SIGNOFF_FLAGS=--record`` and then ``--release`` from a clean clone (about
-two hours each), and the kit's extra DRC rules on both final GDS (about
-three hours). Sign-off of r24 ran only with ``--only
-electrical,slack,clocks,frozen``. ``doc/limiting_paths.rst`` and
-``doc/eco.rst`` give r23's figures where they were brought up to date.
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... cell_area_um2=2.0384e+06 wire_length_um=7.3269e+06 power_mw=93.259
+            period_ns=8 setup_slack_ns=0.30147 hold_slack_ns=0.062164 ...
+   SIGNOFF PASS aec: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO lane's sign-off ran beside it and was killed for want of memory at
+16:12 (the machine's 47 GB were full, ``Out of memory: Killed process
+19096 (python3)``, anon-rss 13.2 GB), after 16 of its checks had passed.
+The lane went on with its other steps, and the target ended with exit
+status 1 on that step alone (``lane eco failed: signoff run
+signoff/aec_eco.toml -j 6 --release``). The same command then ran alone in
+the same clone on the same files, with its own ``--out``, from 16:51:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 554 s
+           note: clock_tree: frozen.except allows 8 changes
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=98714 ... power_mw=93.283 period_ns=8
+            setup_slack_ns=0.30146 hold_slack_ns=0.062231 timed_endpoints=75388 ...
+   SIGNOFF PASS aec_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 42 min alone with 6 threads, from 16:51:38 to 17:33:36. The make
+target itself ended at 17:34:11 after 119 min 16 s (lanes 6,263 s). The
+machine's memory in use, sampled every 30 s, reached 47.9 GB at 16:12
+with both sign-offs running; with the ECO sign-off running alone beside
+the lanes' last steps it peaked at 31.8 GB.
+
+Every own step of both lanes passed, each with its failing case: the
+floorplan and scan-chain checks, the clock report with sign-off's
+parasitics (no SRAM outside, the crossing and the transitions within
+their limits) and its three failing cases, the late-SRAM case and its
+fix, the route gate, the four-state check (702 passed), the scan shift
+through all 16 chains in both revisions, the ECO room (38.2 %, two free
+sinks on each of three leaves), equivalence of both routed netlists with
+their RTL, both revisions' views with each mode SDC read back at each
+corner, the LEF comparison's failing case, the strict antenna deck (no
+marker in either revision) and the well rules with the SRAMs whole (no
+marker). Since c005c75 ``make signoff`` starts the ECO revision's
+sign-off only when the base's has ended, so that the two no longer peak
+together; that order has not yet run whole.
+
+10 Open items
+=============
+
+Release 1.1 is made at commit b188f28 on r24. What stays open:
+
+* ``route_overflow`` in ``signoff/pending``: 13 tracks over on 8 gcell
+  edges after global routing (r19: 47 on 39), the router ending with no
+  violation. It was not asked for again at 1.1.
+* ``make signoff`` in the order of c005c75 (the ECO revision's sign-off
+  after the base's) has not run whole. The release's ECO sign-off ran
+  after the base's only because its lane's run was killed and the same
+  command was started again alone.
+* Against 1.0, setup falls by 37 ps, power rises by 2.7 mW and ``clk``'s
+  skew by 57 ps at slow, from the tree that the tree builder made of
+  buffers alone for the new placement (section 7). What made it choose so
+  was not traced, and the flow still gives it no cell list.
+* The block's worst clock transition (0.439 ns at slow) is on a tree net
+  driven by an ``sg13g2_buf_1`` that two SRAM buffers were moved onto;
+  the clock stages do not judge the nets they join
+  (``doc/design_review.rst``, CL-12).
+* Density was not checked and the block holds no fill; sign-off's RTL
+  check rests 863 compare points of the base on random cycles (the own
+  equivalence proof is full).
+

@@ -301,15 +301,17 @@ ideal.
      - not measured
 
    * - r24
-     - 65db5d1 (stages to routing, as r22), 4262eaa (repair)
+     - 65db5d1 (stages to routing, as r22), 4262eaa (repair); rebuilt
+       byte for byte at b188f28
      - routed, repaired, streamed; closing layout of release 1.1
-     - +0.301 (sign-off ``--only electrical,slack,clocks,frozen``)
+     - +0.301 (release run, ``make signoff SIGNOFF_FLAGS=--release`` at
+       b188f28)
      - 0.00 (same run)
      - +0.062 fast, shift (same run)
      - as r22
-     - 0
+     - 0 (same run; the kit's extra rules: 0 on both revisions)
      - 129,543 placed, fill aside
-     - not measured
+     - 2.04 (sign-off ``cell_area_um2``)
 
 Runs r06 to r15 are recorded in ``r06_r15_freeze.rst``; r10 decided nothing
 and has no row.
