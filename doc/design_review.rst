@@ -248,8 +248,8 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
        by the SRAM's own slacks on that layout (CL-08).
      - clock report with sign-off's parasitics in ``make signoff`` and on
        its own extraction in CI, with the failing cases
-       ``aec-sram-late-bad`` and ``aec-sram-late-fix``; r23: all 22
-       inside; ``doc/physical.rst``, section 9
+       ``aec-sram-late-bad`` and ``aec-sram-late-fix``; r23 and r24 (release
+       run): all 22 inside; ``doc/physical.rst``, section 9
    * - CL-04
      - The SRAMs' abstract has no antenna values, and the kit's deck counts
        a diode that only a higher metal joins.
@@ -292,7 +292,8 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
      - the clock report in CI and with sign-off's parasitics in ``make
        signoff``; r23: -0.023 ns at slow and +0.056 ns at fast with the
        default ``AEC_CORNER_RC=1``, a finer last trunk step and the trunk's
-       last cell sized on routed wires; ``axi_clk_offset`` closed
+       last cell sized on routed wires, the same at r24 in its release
+       run; ``axi_clk_offset`` closed
    * - CL-08
      - The routed clock stage, reading the layout tool's own extraction,
        left five SRAMs outside at r22 with sign-off's parasitics: that
@@ -311,8 +312,8 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
      - The cells within 20 um of the unit's registers, wherever
        placement puts them, are padded to 40 % before every legalization.
      - ``make aec-eco-room`` (CI, failing case ``aec-eco-room-bad``): r23
-       38.2 %, two free sinks on each of three leaves; ``eco_room``
-       closed
+       and r24 (release run) 38.2 %, two free sinks on each of three
+       leaves; ``eco_room`` closed
    * - CL-10
      - The pin placer followed each layout's placement, so the block's
        boundary moved between layouts and release 1.0's chip could not
@@ -320,8 +321,9 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
      - The flow fixes every signal pin from release 1.0's abstract
        (``flow/abstract_1_0.def``) and stops if one moves.
      - sign-off's frozen check of the base against that file (passed on
-       r19, r22 and r23, failed on a copy with one pin moved);
-       ``scripts/lef_compare.py`` on the LEF views of r19 and r23 and its
+       r19, r22, r23 and in r24's release run, failed on a copy with one
+       pin moved); ``scripts/lef_compare.py`` on the LEF views of r19, r23
+       and r24 and its
        failing case ``lef-compare-bad``
    * - CL-11
      - At r23 the repair after the clock tree took out the port buffers
@@ -331,7 +333,8 @@ layout of release 1.1 (``runs/r21_r22_r23_release_1_1.rst``).
        that drives logic, leaving its antenna diode on the port's net
        (r24: 24 ports).
      - sign-off ``electrical`` on r24: passed (``--only
-       electrical,slack,clocks,frozen``)
+       electrical,slack,clocks,frozen``, and in the release run in both
+       revisions)
    * - CL-12
      - The clock stages move an SRAM's own buffer onto another tree net
        and judge the SRAM's clock pin, not the net they join. At r24 two

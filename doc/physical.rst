@@ -280,7 +280,8 @@ The crossing stays inside the plan's 0.1 ns at both corners, and every
 SRAM lies inside its window (section 9). Layout r24, which adds 24 input
 port buffers in the repair on the routed layout, gives the same clock
 figures to the ps (clock report with the parasitics of its ``--only
-electrical,slack,clocks,frozen`` run).
+electrical,slack,clocks,frozen`` run, and again in its release run, where
+the report passed in both revisions).
 
 An SRAM that moves up the tree takes its own ``sg13g2_buf_8`` with it, and
 a buffer far from its new tree net stands beside that net's driver. At
@@ -447,7 +448,9 @@ up to the routed repair are r22's.
      - 38.2 %
 
 The unit's nine registers hang on three leaves of six sinks each, so each
-keeps two free. The ECO revision built on r23 by ``flow/eco_holdoff.tcl``
+keeps two free. Layout r24, the closing layout of release 1.1, reads
+38.2 % with the same three leaves in its release run (``make
+aec-eco-room``). The ECO revision built on r23 by ``flow/eco_holdoff.tcl``
 added 27 cells and routed 61 nets again with no router violation; its
 sign-off judges that no base cell moved. At the first layout with padding
 (commit b96f045, with the pins from placement) the region read 34.6 % after
