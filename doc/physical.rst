@@ -531,7 +531,8 @@ is retired.
 
 The table gives each SRAM at layout r23 from the clock report with
 sign-off's parasitics, slow lead, fast lead, the range of slow lead that
-its slacks allow, and the window.
+its slacks allow, and the window. Layout r24 reads the same to 1 ps, with
+the parasitics of its ``--only`` run and again in its release run.
 
 .. list-table:: SRAM leads at layout r23 with sign-off's parasitics (ns)
    :header-rows: 1
