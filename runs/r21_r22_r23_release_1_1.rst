@@ -633,6 +633,9 @@ marker). Since c005c75 ``make signoff`` starts the ECO revision's
 sign-off only when the base's has ended, so that the two no longer peak
 together; that order has not yet run whole.
 
+**CI.** ``.ci/run`` in a clean clone of 6b01fef with an empty HOME, started
+17:36:48: exit 0 in 41 min 1 s, its final DEF equal to r24's byte for byte.
+
 10 Open items
 =============
 
