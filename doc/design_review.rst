@@ -95,7 +95,7 @@ names refer to the testbench runs of the verification plan
      - low
      - 512 accesses in two halves of 289 cycles; with two lanes the first
        microphone pair is synthesized beside the second pair's walks, and
-       the pass takes 8,856 cycles.
+       the pass takes 8,855 or 8,856 cycles.
      - bench ``workload`` and ``stalls``: ``FIGURE hop_cycles``
    * - DR-12
      - The 256x32 macros' Metal4 supply pins met no strap.

@@ -230,12 +230,14 @@ given in the interface specification, section 4.
    * - ``rst_n``
      - ``clk``
      - 16 ``clk`` cycles (128 ns)
-     - all 22 memories are cleared in 512 cycles, with ``in_ready`` at 0
+     - all 22 memories are cleared in 512 cycles, with ``in_ready`` at 0;
+       the first input sample at the edge that the interface specification,
+       section 4, gives
    * - ``axi_rst_n``
      - ``axi_clk``
      - 8 ``axi_clk`` cycles (128 ns)
-     - AXI handshakes from the first ``axi_clk`` edge after the internal
-       release
+     - the first AXI handshakes at the edge that the interface
+       specification, section 4, gives
 
 The minimum covers both synchronizers and two ``axi_clk`` cycles of the
 flag that each domain sees of the other's reset. With ``test_mode`` at 1 the

@@ -173,13 +173,26 @@ and a hop is four instants (section 2.1 of the specification). ``in_ready`` is
    * - the next transfer would be the last sample of a hop and the pass
        cannot start in the next cycle
      - 0
+   * - in the previous cycle ``in_ready`` was 1 with the hop's 19th sample
+       (tag 3 of its last instant) expected next, whatever was transferred,
+       and the pass cannot start in the next cycle
+     - 0
    * - otherwise
      - 1
+
+``in_ready`` is a register, so it looks one transfer ahead: a cycle in which
+it was 1 with the 19th sample expected next counts as that sample's transfer.
+While the pass cannot start and the 19th sample has not been transferred (no
+valid, or a wrong tag in its place), ``in_ready`` is 0 and 1 in alternate
+cycles; the sample waits one cycle at most, and nothing is lost.
 
 The pass cannot start while the previous pass runs, while the output queue
 lacks room for four frames, or while memories are cleared. A pending indirect
 window access is served first and delays the pass start by at most four
-cycles. At the real-time rate the input never stalls.
+cycles (section 5 says which access is pending). ``in_ready`` rises for a
+held-off last sample two cycles after the last cycle of the pass, so
+back-to-back hops' last samples are accepted ``HOP_CYCLES`` + 2 cycles apart.
+At the real-time rate the input never stalls.
 
 2.2 Output
 ----------
@@ -187,18 +200,29 @@ cycles. At the real-time rate the input never stalls.
 An output frame is four transfers with tags 0, 1, 2 and 3. Output frame ``j``
 carries position ``j - 72`` of each cancelled channel; frames 0 to 11 after a
 core reset are zero. Frame ``j`` becomes valid only after input instant ``j``
-(its tag 4 sample) has been accepted. A stalled output (``out_ready`` low)
-fills the output queue, which holds 16 frames, then holds off the next pass,
-and finally stalls the input. No sample is dropped.
+(its tag 4 sample) has been accepted. With ``out_ready`` at 1, frame ``j``'s
+first sample is transferred at most three ``clk`` cycles after the later of
+two events: the acceptance of instant ``j``'s tag 4 sample, and the transfer
+of frame ``j - 1``'s last sample.
+
+A stalled output (``out_ready`` low) fills the output queue, which holds 16
+frames, then holds off the next pass, and finally stalls the input. No
+sample is dropped. A frame leaves the queue when its last sample moves into
+the two output registers ahead of the port, and a pass needs room for four
+frames: with the queue full and samples transferred one at a time, the next
+hop's last sample is accepted after the 14th transfer.
 
 3 Registers
 ===========
 
 The AXI4-Lite slave decodes 12-bit byte addresses; bits 1:0 are ignored.
-Byte strobes are honoured on read-write fields. Accesses to addresses not
-listed below return SLVERR, with read data 0, and change nothing. The slave
-accepts one read and one write at a time; the read and write channels are
-independent.
+Byte strobes are honoured on read-write fields. A ``STATUS`` W1C bit is
+cleared only with the strobe of byte 0; a write to ``HOP_CYCLES_MAX`` clears
+it when any strobe is set and not with none; a ``WIN_CMD`` write without the
+strobe of byte 0 starts no access and is answered OKAY. Accesses to
+addresses not listed below return SLVERR, with read data 0, and change
+nothing. The slave accepts one read and one write at a time; the read and
+write channels are independent.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -313,7 +337,9 @@ shadowed. A write to ``WIN_CMD`` starts an access with the address and data
 held at that moment; later writes to the window registers do not change it.
 The write response of ``WIN_CMD`` is returned when the access has completed.
 For a read, ``WIN_DATA_LO`` and ``WIN_DATA_HI`` hold the word before the
-response is sent.
+response is sent. A ``WIN_CMD`` write, read or write, while ``WIN_ADDR``
+names bank 20 to 31 is answered SLVERR at once; it starts no access and
+leaves the memories, ``WIN_DATA_LO`` and ``WIN_DATA_HI`` unchanged.
 
 The memories are busy during a pass, so an access waits until the running pass
 ends and is served before the next pass starts. A window write is applied
@@ -342,18 +368,24 @@ may be asserted at any time.
        output frames are queued
      - registers keep their values; ``STATUS.CORE_RESET`` reads 1 until the
        clear ends; a ``WIN_CMD`` write is answered SLVERR at once; an access
-       pending when the core's reset is seen is answered SLVERR
+       pending when the core's reset is seen is answered SLVERR, and a window
+       read so answered leaves ``WIN_DATA_LO`` and ``WIN_DATA_HI`` unchanged
    * - ``axi_rst_n``
      - keeps running; shadows load the reset values at the next pass start;
-       an indirect access already started completes, one not yet started is
-       dropped
+       an indirect access that the core has begun completes without a
+       response; an access is dropped whole if it still waits for a running
+       pass or for the memory clear when the AXI reset asserts internally,
+       or, in an idle core, if its ``WIN_CMD`` handshake came at the last
+       ``axi_clk`` edge before ``axi_rst_n`` fell
      - every register to its reset value; all AXI ready and valid outputs 0;
        a transfer in flight is abandoned
 
-Together, the two resets act as each does alone. After either reset ends, an
-access in the first cycle is served: AXI handshakes from the first
-``axi_clk`` edge after ``axi_rst_n`` is released internally, and the input
-stream from the cycle after the clear.
+Together, the two resets act as each does alone. Counting the first rising
+edge after a reset pin rises as the first, the first AW, W and AR handshakes
+can take place at the fourth ``axi_clk`` rising edge after ``axi_rst_n``
+rises, and the first input sample can be accepted at the 516th ``clk``
+rising edge after ``rst_n`` rises, once the synchronizer has released the
+core and the 512 cycles of the memory clear have passed.
 
 5 Conflicts
 ===========
@@ -372,6 +404,12 @@ resource.
    * - window access against back-to-back passes
      - an access pending when a pass ends is served before the next pass
        starts, which delays that pass by at most four cycles
+   * - window access against the acceptance of a hop's last sample
+     - the access reaches the core two ``axi_clk`` cycles after its
+       ``WIN_CMD`` handshake (the later of the AW and W handshakes); it is
+       served first if that handshake comes at least four ``clk`` cycles
+       before the acceptance, which delays the pass by at most four cycles;
+       one that comes later waits for the whole pass
    * - window register write against a pending access
      - not possible: the ``WIN_CMD`` write response is held until completion
        and the slave takes one write at a time

@@ -254,7 +254,9 @@ ended, the output queue has room for four frames, and the core is not clearing
 its memories. The pass then starts in the next cycle, or, if an indirect
 window access is pending or under way, as soon as that access completes (at
 most four cycles later). Other samples are accepted whenever the hop store
-has room, whatever the pipeline is doing.
+has room, whatever the pipeline is doing, except that the hop's 19th sample
+may be refused for a cycle while the pass cannot start (interface
+specification, section 2.1).
 
 The phases of a pass are listed below. Only the reference analysis must end
 before the walk starts, because the history needs the new reference
@@ -289,12 +291,19 @@ microphones 2 and 3. The cycle counts are for ``NUM_LANES = 2``.
      - 289
    * - total
      - against 9,000
-     - 8,856
+     - 8,855 or 8,856
 
 With ``NUM_LANES = 4`` the walk starts when the whole analysis has ended,
 because every microphone's first results then arrive with the first walk; it
-takes 8 walks and both microphone pairs are synthesized after it, 5,570
-cycles in all.
+takes 8 walks and both microphone pairs are synthesized after it, 5,569 or
+5,570 cycles in all.
+
+The history unit starts a walk only on alternate cycles counted from the
+core reset, so the first walk of a pass waits one cycle or none. A pass
+therefore takes 8,855 or 8,856 cycles (5,569 or 5,570 with four lanes), by
+the parity of the cycle since the core reset in which the hop's last sample
+is accepted. The phase counts above are those of a pass whose first walk
+waits one cycle.
 
 3.2 Walk
 --------
@@ -321,8 +330,9 @@ testbench and the unit's assertions check them.
 
 The hop cycle count is the number of core cycles from the acceptance of a
 hop's last sample to the end of its pass (the cycle in which its fourth output
-frame enters the output queue). It is reported in ``HOP_CYCLES`` and its
-maximum in ``HOP_CYCLES_MAX``. A count above 9,000 sets ``STATUS.OVERRUN``.
+frame enters the output queue); section 3.1 gives its value. It is
+reported in ``HOP_CYCLES`` and its maximum in ``HOP_CYCLES_MAX``. A count
+above 9,000 sets ``STATUS.OVERRUN``.
 
 4 Memories
 ==========
@@ -345,9 +355,9 @@ read.
        ``m``; taps ``t`` even in bits 31:0, odd in bits 63:32
    * - history bank ``j``
      - 4
-     - word ``256 (k mod 2) + (i mod 512)/2`` holds ``x[k][i]``, even ``i`` in
-       bits 31:0, odd ``i`` in bits 63:32; circular, ``x[n]`` overwrites
-       ``x[n - 512]``
+     - word ``256 (k mod 2) + (i mod 512)/2`` holds ``x[k][i]``, bands
+       ``k = 2j, 2j + 1``; even ``i`` in bits 31:0, odd ``i`` in bits 63:32;
+       circular, ``x[n]`` overwrites ``x[n - 512]``
    * - analysis delay line
      - 1
      - hop ``n`` of channel ``ch`` in words ``3 (5 (n mod 16) + ch) + 0..2``:

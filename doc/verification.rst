@@ -258,7 +258,8 @@ the deadline, so it also serves a build whose passes are longer.
      - 4,784,598
      - 6,647,446
 
-The counts are for passes of 5,570 cycles at four lanes and 8,856 at two.
+The counts are for passes of 5,569 or 5,570 cycles at four lanes and 8,855
+or 8,856 at two.
 
 4 Figures
 =========
@@ -326,10 +327,10 @@ The bench does not cover these points:
 * In the conflict sweeps a design that let the other request win in the
   cycle where both meet would move the change of outcome by one step and
   still pass.
-* The specification states strobes for read-write fields only. The bench
-  expects a W1C bit whose byte is not strobed to stay as it is, and lets a
-  ``WIN_CMD`` write without the strobe of byte 0 start a write, a read or
-  no access, noting which.
+* The bench expects a W1C bit whose byte is not strobed to stay as it is,
+  but lets a ``WIN_CMD`` write without the strobe of byte 0 start a write,
+  a read or no access, noting which: it does not hold such a write to the
+  interface specification's rule (section 3) that it starts no access.
 * In test mode the bench checks ``STATUS.CORE_RESET`` only from 10 cycles
   after the pin falls, since the specification does not say whether the
   flags between the domains bypass their stages.
@@ -368,7 +369,7 @@ No test at the ports can catch the others.
      - ``w_strb[0]`` inverted and ``aw_word == ADDR_STATUS`` stuck at 1 in
        the logic of ``u_regs.clr_overrun``
      - ``STATUS.OVERRUN`` can never be set with two lanes, since a pass
-       takes 8,856 cycles against the deadline of 9,000.
+       takes at most 8,856 cycles against the deadline of 9,000.
    * - 2
      - bit 6 of the constant inverted in ``rounded > 17'sd32767``, the
        saturation of ``xr`` in ``u_dtd`` (``ref_im``)
